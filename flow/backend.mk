@@ -24,13 +24,14 @@ detail-route: global-route
 	@$(STAGE) detail_route "$(FCS_BUILD)/5_1_grt.odb flow/detail_route.tcl flow/route_settings.tcl $(SESSION)" \
 	  "$(FCS_BUILD)/5_2_route.odb" env FCS_THREADS=$(ROUTE_THREADS) $(RUN_ROUTE_TCL) flow/detail_route.tcl
 
-# Timing ECO on the routed database, run by hand while violations remain
+# Timing ECO on the routed database
+# A layout without violations passes through unchanged.
 eco: detail-route
 	@$(STAGE) eco "$(FCS_BUILD)/5_2_route.odb flow/eco.tcl flow/route_settings.tcl $(SESSION)" \
 	  "$(FCS_BUILD)/5_3_eco.odb" $(RUN_ROUTE_TCL) flow/eco.tcl
 
-finish: detail-route
-	@$(STAGE) finish "$(FCS_BUILD)/5_2_route.odb flow/finish.tcl flow/route_settings.tcl $(SESSION)" \
+finish: eco
+	@$(STAGE) finish "$(FCS_BUILD)/5_3_eco.odb flow/finish.tcl flow/route_settings.tcl $(SESSION)" \
 	  "$(FCS_BUILD)/6_final.odb $(FCS_BUILD)/6_final.def $(FCS_BUILD)/6_final.v" $(RUN_TCL) flow/finish.tcl
 
 gds: finish

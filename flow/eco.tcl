@@ -13,8 +13,20 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/5_3_eco_before.spef
 read_spef -corner ss $build/5_3_eco_before.spef
 read_spef -corner ff $build/5_3_eco_before.spef
-puts "\[fcs\] before the ECO: setup wns ss [format %.1f [sta::worst_slack -max -scene ss]] ps,\
+set setup_wns [sta::worst_slack -max -scene ss]
+set hold_wns [expr {min([sta::worst_slack -min -scene ss], [sta::worst_slack -min -scene ff])}]
+puts "\[fcs\] before the ECO: setup wns ss [format %.1f $setup_wns] ps,\
+  tns [format %.1f [sta::total_negative_slack -max -scene ss]] ps,\
   hold wns ss [format %.1f [sta::worst_slack -min -scene ss]] ps, ff [format %.1f [sta::worst_slack -min -scene ff]] ps"
+report_checks -path_delay max -scenes ss -group_path_count 20 -format end -digits 1 > $reports/eco_before_endpoints.txt
+report_checks -path_delay min -scenes ff -group_path_count 20 -format end -digits 1 > $reports/eco_before_hold_endpoints.txt
+
+# A layout that meets timing passes through unchanged
+if {$setup_wns >= 0 && $hold_wns >= 0} {
+  puts "\[fcs\] no violation, the routed layout passes through unchanged"
+  write_db $build/5_3_eco.odb
+  exit
+}
 
 # Hold the unchanged cells in place
 set placed {}
@@ -28,8 +40,14 @@ set before [dict create]
 foreach net [$block getNets] {
   dict set before [$net getName] [llength [$net getITerms]]
 }
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
 
 # Repair what fails
+# Incremental global routing keeps the guides of the untouched nets.
+global_route -start_incremental
 repair_timing -setup -repair_tns 100 -max_passes 200
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
 detailed_placement
@@ -37,15 +55,31 @@ foreach inst $placed {
   $inst setPlacementStatus PLACED
 }
 
-# Strip the wires of every net whose pins changed
-# The router then rebuilds those nets from new guides and keeps the rest.
+# Strip the wires of every net whose pins changed or moved
+# A net changes with its pin count, or with a cell on it that is new, resized
+# or moved. The router then rebuilds those nets from new guides and keeps the
+# rest.
+set moved [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $cells $name] || [dict get $cells $name] ne $now} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set moved [$net getName] 1
+      }
+    }
+  }
+}
 set touched 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] != [llength [$net getITerms]]} {
+  if {![dict exists $before $name] || [dict get $before $name] != [llength [$net getITerms]]
+      || [dict exists $moved $name]} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
@@ -53,7 +87,7 @@ foreach net [$block getNets] {
   }
 }
 puts "\[fcs\] $touched nets to route again"
-global_route -congestion_iterations 30 -allow_congestion
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 set_thread_count 8
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 global_connect

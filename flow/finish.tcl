@@ -1,6 +1,6 @@
 # fcs fill and final views
 
-set input_db 5_2_route.odb
+set input_db 5_3_eco.odb
 # The tree is built, so the SDC propagates the clocks
 set ::clock_tree_built 1
 source [file dirname [info script]]/load.tcl
