@@ -7,7 +7,7 @@ SIGNOFF_OUT ?= build/signoff/fcs-full
 SIGNOFF_JOBS ?= 8
 CHECKS := $(FCS_BUILD)/checks
 
-.PHONY: cts global-route detail-route eco finish gds image-final final views signoff signoff-run own-checks \
+.PHONY: cts skew global-route detail-route eco finish gds image-final final views signoff signoff-run own-checks \
   rule-check clock-skew slvt-share idle-power ir-offset scan-shift reset-x bumps
 
 # UPSTREAM= runs the tree on the placement at hand, without checking the stages before it
@@ -16,8 +16,13 @@ cts: $(UPSTREAM)
 	@$(STAGE) cts "$(FCS_BUILD)/3_place.odb flow/cts.tcl flow/clock_tools.tcl $(SESSION)" \
 	  "$(FCS_BUILD)/4_cts.odb" $(RUN_TCL) flow/cts.tcl
 
-global-route: cts
-	@$(STAGE) global_route "$(FCS_BUILD)/4_cts.odb flow/global_route.tcl flow/route_settings.tcl $(SESSION)" \
+# Leaf skew trim and repair
+skew: cts
+	@$(STAGE) skew "$(FCS_BUILD)/4_cts.odb flow/skew.tcl flow/clock_tools.tcl flow/route_settings.tcl $(SESSION)" \
+	  "$(FCS_BUILD)/4_1_skew.odb" $(RUN_TCL) flow/skew.tcl
+
+global-route: skew
+	@$(STAGE) global_route "$(FCS_BUILD)/4_1_skew.odb flow/global_route.tcl flow/route_settings.tcl $(SESSION)" \
 	  "$(FCS_BUILD)/5_1_grt.odb" $(RUN_TCL) flow/global_route.tcl
 
 detail-route: global-route
@@ -71,22 +76,22 @@ signoff: final bumps
 signoff-run:
 	signoff run signoff/fcs.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
 
-own-checks: rule-check clock-skew slvt-share idle-power ir-offset scan-shift reset-x
+own-checks: check-floorplan rule-check clock-skew slvt-share idle-power ir-offset scan-shift reset-x
 
 rule-check:
 	$(PYTHON) scripts/rule_check.py $(FCS_BUILD)/6_final.odb
 
 clock-skew:
-	scripts/clock_skew.tcl $(FCS_BUILD)/6_final.odb
+	scripts/clock_skew.tcl $(FCS_BUILD)/6_final.odb -spef $(FCS_BUILD)/6_final.spef
 
 slvt-share:
 	$(PYTHON) scripts/slvt_share.py $(FCS_BUILD)/6_final.odb
 
 idle-power:
-	scripts/idle_power.sh $(FCS_BUILD)/6_final.v $(FCS_BUILD)/6_final.odb
+	scripts/idle_power.sh $(FCS_BUILD)/6_final.v $(FCS_BUILD)/6_final.odb --spef $(FCS_BUILD)/6_final.spef
 
 ir-offset:
-	scripts/ir_offset.tcl $(FCS_BUILD)/6_final.odb
+	scripts/ir_offset.tcl $(FCS_BUILD)/6_final.odb -spef $(FCS_BUILD)/6_final.spef
 
 scan-shift:
 	scripts/scan_shift.sh $(FCS_BUILD)/6_final.v $(FCS_BUILD)/reports/scan_chains.txt

@@ -1,6 +1,6 @@
 # fcs global route
 
-set input_db 4_cts.odb
+set input_db 4_1_skew.odb
 # The tree is built, so the SDC propagates the clocks
 set ::clock_tree_built 1
 source [file dirname [info script]]/load.tcl
