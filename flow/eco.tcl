@@ -29,11 +29,11 @@ if {$setup_wns >= 0 && $hold_wns >= 0} {
 }
 
 # Hold the unchanged cells in place
-set placed {}
+set placed [dict create]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend placed $inst
+    dict set placed [$inst getName] 1
   }
 }
 set before [dict create]
@@ -50,9 +50,21 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup -repair_tns 100 -max_passes 200
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+
+# Let only new and resized cells move
+# The repair can remove buffers too, so the cells are looked up by name.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [[$inst getMaster] getName] ne [lindex [dict get $cells $name] 0]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
-foreach inst $placed {
-  $inst setPlacementStatus PLACED
+check_placement
+foreach inst [$block getInsts] {
+  if {[dict exists $placed [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # Strip the wires of every net whose pins changed or moved

@@ -9,3 +9,5 @@ grt1,global route with incremental repair,global route (repair lost in GRT-0228)
 place3,frozen RTL without the reset term at the gates,place,-3.7,-23.5,-14.8,,,9106.9,69511
 route1,detailed route of grt1 (previous RTL),detailed route (ended at 60% of its first iteration with the session),,,,0,,,
 cts5,cts4 tree on the frozen RTL,cts (database not written: STA-0341),1.6,0.0,14.9,,,,
+place4,place3 on the fixed outline (202.5 x 162.0 um),place,1.1,0.0,,,,,69511
+cts6,cts5 scripts run to the end on place4,cts,1.6,0.0,12.3,,,,80462
