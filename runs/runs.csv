@@ -11,3 +11,5 @@ route1,detailed route of grt1 (previous RTL),detailed route (ended at 60% of its
 cts5,cts4 tree on the frozen RTL,cts (database not written: STA-0341),1.6,0.0,14.9,,,,
 place4,place3 on the fixed outline (202.5 x 162.0 um),place,1.1,0.0,,,,,69511
 cts6,cts5 scripts run to the end on place4,cts,1.6,0.0,12.3,,,,80462
+skew1,leaf trim on global-route parasitics and scan enable buffering,skew,2.5,0.0,12.3,,,,80906
+grt2,global route of skew1,global route,-74.1,-18498.1,1.9,0,,,80906
