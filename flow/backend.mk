@@ -35,9 +35,13 @@ eco: detail-route
 	@$(STAGE) eco "$(FCS_BUILD)/5_2_route.odb flow/eco.tcl flow/route_settings.tcl $(SESSION)" \
 	  "$(FCS_BUILD)/5_3_eco.odb" $(RUN_ROUTE_TCL) flow/eco.tcl
 
-finish: eco
-	@$(STAGE) finish "$(FCS_BUILD)/5_3_eco.odb flow/finish.tcl flow/route_settings.tcl $(SESSION)" \
-	  "$(FCS_BUILD)/6_final.odb $(FCS_BUILD)/6_final.def $(FCS_BUILD)/6_final.v" $(RUN_TCL) flow/finish.tcl
+# FINISH_FROM=5_2_route.odb finishes the routed layout without the ECO
+FINISH_FROM ?= 5_3_eco.odb
+FINISH_AFTER := $(if $(filter 5_3_eco.odb,$(FINISH_FROM)),eco,detail-route)
+finish: $(FINISH_AFTER)
+	@$(STAGE) finish "$(FCS_BUILD)/$(FINISH_FROM) flow/finish.tcl flow/route_settings.tcl $(SESSION)" \
+	  "$(FCS_BUILD)/6_final.odb $(FCS_BUILD)/6_final.def $(FCS_BUILD)/6_final.v" \
+	  env FCS_FINISH_FROM=$(FINISH_FROM) $(RUN_TCL) flow/finish.tcl
 
 gds: finish
 	@$(STAGE) gds "$(FCS_BUILD)/6_final.def scripts/stream_gds.py" "$(FCS_BUILD)/6_final.gds" \

@@ -1,6 +1,6 @@
 # fcs fill and final views
 
-set input_db 5_3_eco.odb
+set input_db $::env(FCS_FINISH_FROM)
 # The tree is built, so the SDC propagates the clocks
 set ::clock_tree_built 1
 source [file dirname [info script]]/load.tcl
