@@ -73,7 +73,7 @@ if [ -d "$model_dir" ]; then
   while IFS= read -r file; do models+=("$file"); done < <(find "$model_dir" -maxdepth 1 \( -name '*.sv' -o -name '*.v' \) | sort)
 fi
 echo "$name: macro models: ${models[*]:-none}"
-python3 scripts/asap7_cell_models.py "$work/asap7_cells.v" || fail "cannot write the cell models"
+python3 scripts/asap7_cell_models.py --verilator "$work/asap7_cells.v" || fail "cannot write the cell models"
 
 # Build the netlist under the bench
 echo "$name: building the gate-level bench with Verilator"

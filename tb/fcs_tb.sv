@@ -2308,6 +2308,7 @@ module fcs_tb;
   // Run idle
   task automatic test_idle();
     int idle_start;
+    real quiet_start_ns;
     int deadline = 4;
     logic [63:0] payload;
     configure(deadline, 3, 2, 4);
@@ -2340,6 +2341,12 @@ module fcs_tb;
     if (view[100] != VIEW_DONE_IDLE && view[100] != VIEW_IDLE) fail("program on die 100 did not end during the idle stretch");
     wait_settled(drain_timeout(), "idle stretch");
     for (int die = 0; die < DIES; die++) read_time_fixed[die] = 0;
+
+    note("phase: quiet stretch, clocks and ticks running with no command");
+    quiet_start_ns = $realtime;
+    wait_cycles(1000);
+    $display("FIGURE idle_window_start_ns %0.1f", quiet_start_ns);
+    $display("FIGURE idle_window_end_ns %0.1f", $realtime);
 
     note("phase: traffic after the idle stretch");
     check_time_register();

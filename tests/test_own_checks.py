@@ -252,6 +252,51 @@ def test_scan_shift_cannot_run_on_a_short_chain_list(stubs, tmp_path, no_models)
 
 # Idle power
 
+SHIFT_BENCH = """
+module shift_tb;
+  reg clk = 1'b0;
+  reg d = 1'b0;
+  reg [15:0] history = '0;
+  wire [8:0] stage;
+  wire gated_clk, gated_qn;
+  int errors = 0;
+
+  assign stage[0] = d;
+  for (genvar i = 0; i < 8; i++) begin : g_stage
+    SDFHx1_ASAP7_75t_L u_flop (.CLK(clk), .D(stage[i]), .SE(1'b0), .SI(1'b0), .QN(stage[i + 1]));
+  end
+  ICGx1_ASAP7_75t_L u_gate (.CLK(clk), .ENA(1'b1), .SE(1'b0), .GCLK(gated_clk));
+  SDFHx1_ASAP7_75t_SL u_gated (.CLK(gated_clk), .D(stage[1]), .SE(1'b0), .SI(1'b0), .QN(gated_qn));
+
+  always #5 clk = ~clk;
+
+  initial begin
+    for (int cycle = 0; cycle < 64; cycle++) begin
+      @(negedge clk);
+      if (cycle >= 10 && (stage[8] !== history[6] || stage[2] !== history[0] || gated_qn !== history[0])) errors++;
+      history = {history[14:0], d};
+      d = $urandom_range(0, 1);
+    end
+    $display("shift %s, %0d mismatches", errors == 0 ? "PASS" : "FAIL", errors);
+    $finish;
+  end
+endmodule
+"""
+
+
+def test_cell_models_keep_one_stage_per_flop_in_verilator(tmp_path):
+    # The kit's UDP flops let a shift register skip stages in Verilator
+    assert run(["python3", "scripts/asap7_cell_models.py", "--verilator", tmp_path / "cells.v"]).returncode == 0
+    bench = tmp_path / "shift_tb.sv"
+    bench.write_text(SHIFT_BENCH)
+    build = run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-assign", "unique",
+                 "--x-initial", "unique", "--build-jobs", "4", "--top-module", "shift_tb", "-Mdir", tmp_path / "obj",
+                 "-o", "shift_sim", tmp_path / "cells.v", bench])
+    assert build.returncode == 0
+    result = run([tmp_path / "obj" / "shift_sim", "+verilator+rand+reset+2", "+verilator+seed+1"])
+    assert "shift PASS, 0 mismatches" in result.stdout
+
+
 def test_idle_power_passes_with_the_gate_closed(stubs, tmp_path, no_models):
     folder = stubs.netlist()
     result = run(["scripts/idle_power.sh", folder / "fcs.v", stubs.database(), "--sdc", CASES / "stub.sdc",
