@@ -10,43 +10,52 @@ of 8 dies each. It is one flat block in ASAP7 at 850 MHz (1.176 ns), with eleven
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit 55b1483. The figures below come from the runs named
-in the last column, recorded under [runs/](runs/), and from `signoff run signoff/fcs.toml --only lock,design,bench`
-on commit 204230a (bench, latency and workload figures) and `--only mutants` on the same bench.
+in the last column, recorded under [runs/](runs/), and from `signoff run signoff/fcs.toml --only design,bench` on
+commit f1ea951 (bench, latency and workload figures) and `--only mutants` on commit 204230a.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | placed WNS -3.7 ps, TNS -23.5 ps (ideal clocks) | place3 |
-| Hold | met at SS and FF | after the clock tree and hold repair, +14.9 ps (estimated parasitics); the database was not written | cts5 |
+| Clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | placed WNS +1.1 ps (ideal clocks); after the tree +2.5 ps; global route -74.1 ps, TNS -18.5 ns | place4, skew1, grt2 |
+| Hold | met at SS and FF | +12.3 ps at FF after the tree; +1.9 ps at FF on global routes | skew1, grt2 |
 | Reads issued | one every 2 cycles or faster (`cycles_per_read` at most 2.0) | 1.248 | bench workload |
 | Idle read latency | at most 8 cycles | 5 | bench latency |
-| Size | about 50,000 placed cells, eleven SRAMs | 69,511 placed cells (RQ_DEPTH 12), 8 + 3 SRAMs | place3 |
+| Size | about 50,000 placed cells, eleven SRAMs | 69,511 placed cells (RQ_DEPTH 12), 80,906 after the tree, 8 + 3 SRAMs | place4, skew1 |
 | Macro area | at least 6,700 um2 | 6,701.4 um2 | place3 |
 | Outline | 1.25:1, 52% starting utilisation | 202.5 x 162.0 um die, 51.7% planned, 50.6% placed | place3 |
 | SLVT share | at most 32% of instances | 0.1% placed | place3 |
-| Skew in `clk` | at most 80 ps | 94 ps with estimated parasitics, on the previous RTL | cts4 |
-| Routing | no overflow, no DRC marker | global route of the previous RTL: 0 overflow, -54.5 ps at SS; detailed route not finished | grt1, route1 |
-| Idle power | at most 15% of full load | not measured yet | |
+| Skew in `clk` | at most 80 ps | 78.1 ps at SS and 80.8 ps at FF with placement parasitics, after the leaf trim | skew1 |
+| Routing | no overflow, no DRC marker | global route: 0 overflow; detailed route in progress | grt2, route2 |
+| Idle power | at most 15% of full load | 20.9% on placement parasitics, with the whole idle run as the idle window, not the quiet window that the idle run now prints (an estimate) | power1 |
 | Static IR drop | at most 2% per rail | not run yet | |
 | Manufacturability rule check | zero of each kind | not run yet (no routed database) | |
-| Bench | 12 runs pass | 12 of 12 pass, about 8 s | bench |
+| Bench | 12 runs pass | 12 of 12 pass | bench |
 | Coverage | 90% of lines and branches | passes | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | mutants |
 
 ## Closed and open
 
 Closed: specification, models, reference model, full RTL and bench, constraints for both modes, the flow through
-placement with timing within 5 ps of the period, the CI checks, and the function groups of sign-off that run
-without a layout (lock, design, bench, coverage, mutants), with structure and crossings on the placed netlist.
-Open, to be listed in `signoff/pending` once a whole sign-off run shows each: the clock tree's
-skew (94 ps against 80), routing of the frozen RTL, GDS and views, the layout, timing and deck groups of sign-off,
-and the project's own checks on the routed design (rule check, skew, SLVT share, idle power, IR at the second bump
-offset, scan shift). The clock-tree stage met setup and hold on the frozen RTL (cts5) but has to be run again to
-write its database. No whole `signoff run` has been made, so the design is not signed off.
+placement, the clock tree with its leaf trim, global routing without overflow, the CI checks, and the function groups
+of sign-off that run without a layout (lock, design, bench, coverage, mutants). On the placed netlist, sign-off's
+gatesim, size, equiv, structure, crossings, placement, macros and grid pass.
+
+Open: detailed routing of the frozen RTL (route2 is running), the GDS and the views, the layout, timing and deck
+groups of sign-off, and the project's own checks on the routed design (rule check, skew, SLVT share, idle power, IR at
+the second bump offset, scan shift). Sign-off's `rtl` check fails on the placed netlist: 16 outputs and 1,585
+registers differ, with 1,417 registers of the RTL and 1,179 of the netlist without a partner, because the netlist
+names the registers of unpacked arrays differently. No whole `signoff run` has been made, so the design is not
+signed off.
 
 ## Known weaknesses
 
 These were found by the models, the bench work, the flow runs or by reading the RTL, and are not fixed:
 
+* The top-level clock gates sit beside the clock entry and all hang on the `clk` port net, so registers in different
+  branches share no clock cell. The 5% derate then applies in full to both clock paths of every path between
+  branches, about 45 ps at the tree's 450 ps of insertion, and the clock reconvergence credit is zero (grt2).
+* Setup repair ran at placement and after the tree, not on global routes, so global route opens at -74.1 ps. A trial
+  of repair on global routes followed by a fresh global route came to -23.0 ps (TNS -1.4 ns); it is not in the flow.
+* Sign-off's `rtl` check fails on the netlist's register names (see above).
 * A channel can pick a program while the pointer stream's queue is full. The program then waits in the channel's
   next-command register and holds back that channel's other commands until the queue has room.
 * Status events wait in one four-entry queue. By construction it holds at most two, but an overflow would drop
@@ -60,7 +69,9 @@ These were found by the models, the bench work, the flow runs or by reading the 
 * The store row's extra M8 is a halved M8 pitch over the whole block, because the grid generator drew only one of
   two M8 stripe sets in one grid.
 * In shift mode the raw `rst_n` bypasses its synchroniser and reaches every flop, under one 1,176 ps bound.
-* Gate-level simulation, equivalence, and every layout, timing and deck check of sign-off have not run yet.
+* The idle-power script builds the gate-level bench in Verilator, which takes about 30 minutes, and Verilator needs
+  the project's own non-blocking flop models, since the kit's UDP tables lose a stage there.
+* Detailed routing is slow: route2's first iteration took over 75 minutes on 8 threads.
 
 ## Documents
 
