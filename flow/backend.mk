@@ -1,6 +1,8 @@
 # Ingwiller-FCS clock tree, routing, views and sign-off
 
-ROUTE_THREADS := 8
+ROUTE_THREADS ?= 8
+# ROUTE_ITERATIONS=1 stops the detailed router after its first pass, for a quick dirty layout
+ROUTE_ITERATIONS ?= 64
 RUN_ROUTE_TCL := $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS)
 VIEWS := $(FCS_BUILD)/views
 SIGNOFF_OUT ?= build/signoff/fcs-full
@@ -27,7 +29,8 @@ global-route: skew
 
 detail-route: global-route
 	@$(STAGE) detail_route "$(FCS_BUILD)/5_1_grt.odb flow/detail_route.tcl flow/route_settings.tcl $(SESSION)" \
-	  "$(FCS_BUILD)/5_2_route.odb" env FCS_THREADS=$(ROUTE_THREADS) $(RUN_ROUTE_TCL) flow/detail_route.tcl
+	  "$(FCS_BUILD)/5_2_route.odb" \
+	  env FCS_THREADS=$(ROUTE_THREADS) FCS_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(RUN_ROUTE_TCL) flow/detail_route.tcl
 
 # Timing ECO on the routed database
 # A layout without violations passes through unchanged.

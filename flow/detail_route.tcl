@@ -11,5 +11,5 @@ file mkdir $reports
 # Route on the pinned thread count
 set_thread_count $::env(FCS_THREADS)
 detailed_route -output_drc $reports/route_drc.rpt \
-  -droute_end_iter 64 -verbose 1
+  -droute_end_iter $::env(FCS_ROUTE_ITERATIONS) -verbose 1
 write_db $build/5_2_route.odb
