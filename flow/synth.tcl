@@ -20,6 +20,12 @@ read_slang -j 4 -D SYNTHESIS --compat=vcs --ignore-assertions --top fcs {*}$::en
 setattr -unset init
 hierarchy -check -top fcs
 
+# Map unpacked arrays to word registers
+# This runs ahead of synth because its memory pass merges array words into
+# wide words with new names (die_state[0][15] for die_state[3][3]), and the
+# registers then no longer match the RTL.
+memory -nordff -nowiden
+
 # Elaborate and flatten
 # FSM recoding and read-port merging are off, since both turn named registers
 # into unnamed flops
@@ -33,6 +39,11 @@ opt -purge
 # Map latches and leaf clock gates
 techmap -map $platform_dir/yoSys/cells_latch_$primary_vt.v
 clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size 4
+
+# Name the flops that opt_dff re-created
+# A second pass is needed because opt_dff gives a flop a generated name when
+# it folds in a reset (every die_state[N][3] of the channels).
+yosys rename -wire t:*DFF*
 
 # Map flops
 dfflibmap -liberty $seq_lib {*}$dont_use_args
