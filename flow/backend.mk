@@ -1,7 +1,7 @@
 # Ingwiller-FCS clock tree, routing, views and sign-off
 
 ROUTE_THREADS ?= 8
-# ROUTE_ITERATIONS=1 stops the detailed router after its first pass, for a quick dirty layout
+# ROUTE_ITERATIONS=N ends the detailed router after iteration N, counted from 0
 ROUTE_ITERATIONS ?= 64
 RUN_ROUTE_TCL := $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS)
 VIEWS := $(FCS_BUILD)/views
