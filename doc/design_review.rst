@@ -72,7 +72,9 @@ Plan review
      - Enable flops at leaf latency, gated branches balanced after the tree, macro clock pins on their unit's
        register tree.
      - Clock tree stage with the skew script, then sign-off timing at SS and FF. Open: the clock-tree run cts4
-       gave 94 ps of skew with estimated parasitics; sign-off timing not run yet.
+       gave 94 ps of skew with estimated parasitics, set by the ungated registers on the trunk. A leaf trim stage
+       after the tree (skew1) delays early leaves on global-route parasitics; the skew script then read 78.1 ps at
+       SS and 80.8 ps at FF on placement parasitics. The routed figure and sign-off timing are not in yet.
    * - R10
      - A closed gate drops credit and status pulses.
      - serious

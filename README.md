@@ -10,8 +10,10 @@ of 8 dies each. It is one flat block in ASAP7 at 850 MHz (1.176 ns), with eleven
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit 55b1483. The figures below come from the runs named
-in the last column, recorded under [runs/](runs/), and from `signoff run signoff/fcs.toml --only design,bench` on
-commit f1ea951 (bench, latency and workload figures) and `--only mutants` on commit 204230a.
+in the last column, recorded under [runs/](runs/), from `signoff run signoff/fcs.toml --only design,bench` on
+commit f1ea951 (bench, latency and workload figures), and from the CI run on commit ec5a9de (coverage and mutants,
+`make -j 4 ci` in a fresh clone, exit 0 after 21 minutes). The layout in progress was synthesised before commit
+ec5a9de.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -24,13 +26,13 @@ commit f1ea951 (bench, latency and workload figures) and `--only mutants` on com
 | Outline | 1.25:1, 52% starting utilisation | 202.5 x 162.0 um die, 51.7% planned, 50.6% placed | place3 |
 | SLVT share | at most 32% of instances | 0.1% placed | place3 |
 | Skew in `clk` | at most 80 ps | 78.1 ps at SS and 80.8 ps at FF with placement parasitics, after the leaf trim | skew1 |
-| Routing | no overflow, no DRC marker | global route: 0 overflow; detailed route in progress | grt2, route2 |
+| Routing | no overflow, no DRC marker | global route: 0 overflow; detailed route: 25,316 violations after the first iteration, the second running | grt2, route2, route3 |
 | Idle power | at most 15% of full load | 20.9% on placement parasitics, with the whole idle run as the idle window, not the quiet window that the idle run now prints (an estimate) | power1 |
 | Static IR drop | at most 2% per rail | not run yet | |
 | Manufacturability rule check | zero of each kind | not run yet (no routed database) | |
 | Bench | 12 runs pass | 12 of 12 pass | bench |
 | Coverage | 90% of lines and branches | passes | signoff coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | mutants |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 (90%), 20 of 20 | CI on ec5a9de |
 
 ## Closed and open
 
@@ -39,11 +41,12 @@ placement, the clock tree with its leaf trim, global routing without overflow, t
 of sign-off that run without a layout (lock, design, bench, coverage, mutants). On the placed netlist, sign-off's
 gatesim, size, equiv, structure, crossings, placement, macros and grid pass.
 
-Open: detailed routing of the frozen RTL (route2 is running), the GDS and the views, the layout, timing and deck
-groups of sign-off, and the project's own checks on the routed design (rule check, skew, SLVT share, idle power, IR at
-the second bump offset, scan shift). Sign-off's `rtl` check fails on the placed netlist: 16 outputs and 1,585
-registers differ, with 1,417 registers of the RTL and 1,179 of the netlist without a partner, because the netlist
-names the registers of unpacked arrays differently. No whole `signoff run` has been made, so the design is not
+Open: detailed routing of the frozen RTL (route3 is in its second iteration), the GDS and the views, the layout,
+timing and deck groups of sign-off, and the project's own checks on the routed design (rule check, skew, SLVT share,
+idle power, IR at the second bump offset, scan shift). Sign-off's `rtl` check failed on the placed netlist, because
+Yosys's memory pass renamed the registers of unpacked arrays (rtl1). Synthesis now maps the arrays word by word, and
+`rtl` passed on a test synthesis, but that netlist has not been through the back end yet; it adds 128 clock gates on
+the `die_state` flops whose timing has not been run. No whole `signoff run` has been made, so the design is not
 signed off.
 
 ## Known weaknesses
@@ -55,7 +58,9 @@ These were found by the models, the bench work, the flow runs or by reading the 
   branches, about 45 ps at the tree's 450 ps of insertion, and the clock reconvergence credit is zero (grt2).
 * Setup repair ran at placement and after the tree, not on global routes, so global route opens at -74.1 ps. A trial
   of repair on global routes followed by a fresh global route came to -23.0 ps (TNS -1.4 ns); it is not in the flow.
-* Sign-off's `rtl` check fails on the netlist's register names (see above).
+* Sign-off's `rtl` check fails on the layout in progress, which was synthesised before the naming fix (rtl1).
+* The detailed router leaves about 25,000 violations after its first iteration, two thirds of them end-of-line
+  keep-out and spacing on M2 where cell pins are reached, and a second iteration takes well over an hour (route2).
 * A channel can pick a program while the pointer stream's queue is full. The program then waits in the channel's
   next-command register and holds back that channel's other commands until the queue has room.
 * Status events wait in one four-entry queue. By construction it holds at most two, but an overflow would drop
@@ -71,7 +76,7 @@ These were found by the models, the bench work, the flow runs or by reading the 
 * In shift mode the raw `rst_n` bypasses its synchroniser and reaches every flop, under one 1,176 ps bound.
 * The idle-power script builds the gate-level bench in Verilator, which takes about 30 minutes, and Verilator needs
   the project's own non-blocking flop models, since the kit's UDP tables lose a stage there.
-* Detailed routing is slow: route2's first iteration took over 75 minutes on 8 threads.
+* Detailed routing is slow: the first iteration took 86 minutes on 8 threads and 72 on 12.
 
 ## Documents
 
