@@ -20,9 +20,21 @@ puts "\[fcs\] global route: setup wns ss [format %.1f $setup_wns] ps,\
   tns [format %.1f [sta::total_negative_slack -max -scene ss]] ps,\
   hold wns ss [format %.1f [sta::worst_slack -min -scene ss]] ps, ff [format %.1f [sta::worst_slack -min -scene ff]] ps"
 
-# Incremental repair is left out here. After repair_timing had mended setup
-# (-54.5 to +0.03 ps), global_route -end_incremental stopped with GRT-0228
-# (edge usage 65535 against a limit of 3300), which lost the whole stage.
+# Repair on global routes, then route again
+# Incremental routing after repair stopped with GRT-0228 (edge usage 65535
+# against a limit of 3300) in grt1, so each round routes the whole block
+# again instead. One round took a trial from -74.1 to -23.0 ps.
+for {set round 1} {$round <= 2} {incr round} {
+  repair_timing -setup -repair_tns 100 -max_passes 500
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+  detailed_placement
+  global_route -congestion_iterations 30 -congestion_report_file $reports/grt_congestion_$round.rpt \
+    -allow_congestion
+  estimate_parasitics -global_routing
+  puts "\[fcs\] repair round $round: setup wns ss [format %.1f [sta::worst_slack -max -scene ss]] ps,\
+    tns [format %.1f [sta::total_negative_slack -max -scene ss]] ps,\
+    hold wns ss [format %.1f [sta::worst_slack -min -scene ss]] ps, ff [format %.1f [sta::worst_slack -min -scene ff]] ps"
+}
 report_checks -path_delay max -scenes ss -group_path_count 10 -format end -digits 1 > $reports/grt_endpoints.txt
 report_checks -path_delay max -scenes ss -fields {slew capacitance fanout} -digits 1 > $reports/grt_paths.txt
 write_db $build/5_1_grt.odb

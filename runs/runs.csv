@@ -14,3 +14,4 @@ cts6,cts5 scripts run to the end on place4,cts,1.6,0.0,12.3,,,,80462
 skew1,leaf trim on global-route parasitics and scan enable buffering,skew,2.5,0.0,12.3,,,,80906
 grt2,global route of skew1,global route,-74.1,-18498.1,1.9,0,,,80906
 power1,idle power on the placed netlist (whole idle run as window),idle power,,,,,,,
+grt3,trial: repair on global routes and a full reroute (outside the flow),global route,-23.0,-1434.5,12.3,,,,
