@@ -15,3 +15,5 @@ skew1,leaf trim on global-route parasitics and scan enable buffering,skew,2.5,0.
 grt2,global route of skew1,global route,-74.1,-18498.1,1.9,0,,,80906
 power1,idle power on the placed netlist (whole idle run as window),idle power,,,,,,,
 grt3,trial: repair on global routes and a full reroute (outside the flow),global route,-23.0,-1434.5,12.3,,,,
+route2,detailed route of grt2 on 8 threads,detailed route (stopped in the second iteration),,,,0,25316 after the first iteration,,
+route3,detailed route of grt2 on 12 threads,detailed route (second iteration running at the end of the session),,,,0,25316 after the first iteration,,

@@ -17,7 +17,7 @@ ec5a9de.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | placed WNS +1.1 ps (ideal clocks); after the tree +2.5 ps; global route -74.1 ps, TNS -18.5 ns | place4, skew1, grt2 |
+| Clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | placed WNS +1.1 ps (ideal clocks); after the tree +2.5 ps; global route -74.1 ps, TNS -18.5 ns; -23.0 ps after one round of repair on global routes | place4, skew1, grt2, grt3 |
 | Hold | met at SS and FF | +12.3 ps at FF after the tree; +1.9 ps at FF on global routes | skew1, grt2 |
 | Reads issued | one every 2 cycles or faster (`cycles_per_read` at most 2.0) | 1.248 | bench workload |
 | Idle read latency | at most 8 cycles | 5 | bench latency |
@@ -26,7 +26,7 @@ ec5a9de.
 | Outline | 1.25:1, 52% starting utilisation | 202.5 x 162.0 um die, 51.7% planned, 50.6% placed | place3 |
 | SLVT share | at most 32% of instances | 0.1% placed | place3 |
 | Skew in `clk` | at most 80 ps | 78.1 ps at SS and 80.8 ps at FF with placement parasitics, after the leaf trim | skew1 |
-| Routing | no overflow, no DRC marker | global route: 0 overflow; detailed route: 25,316 violations after the first iteration, the second running | grt2, route2, route3 |
+| Routing | no overflow, no DRC marker | global route: 0 overflow; detailed route: 25,316 violations after the first iteration, no routed database yet | grt2, route2, route3 |
 | Idle power | at most 15% of full load | 20.9% on placement parasitics, with the whole idle run as the idle window, not the quiet window that the idle run now prints (an estimate) | power1 |
 | Static IR drop | at most 2% per rail | not run yet | |
 | Manufacturability rule check | zero of each kind | not run yet (no routed database) | |
@@ -41,13 +41,17 @@ placement, the clock tree with its leaf trim, global routing without overflow, t
 of sign-off that run without a layout (lock, design, bench, coverage, mutants). On the placed netlist, sign-off's
 gatesim, size, equiv, structure, crossings, placement, macros and grid pass.
 
-Open: detailed routing of the frozen RTL (route3 is in its second iteration), the GDS and the views, the layout,
-timing and deck groups of sign-off, and the project's own checks on the routed design (rule check, skew, SLVT share,
-idle power, IR at the second bump offset, scan shift). Sign-off's `rtl` check failed on the placed netlist, because
-Yosys's memory pass renamed the registers of unpacked arrays (rtl1). Synthesis now maps the arrays word by word, and
-`rtl` passed on a test synthesis, but that netlist has not been through the back end yet; it adds 128 clock gates on
-the `die_state` flops whose timing has not been run. No whole `signoff run` has been made, so the design is not
-signed off.
+Open: a detailed route of the frozen RTL, the GDS and the views, the layout, timing and deck groups of sign-off,
+and the project's own checks on the routed design (rule check, skew, SLVT share, idle power, IR at the second bump
+offset, scan shift). The detailed router took 72 to 86 minutes for its first iteration and over an hour for a
+fifth of the second (route2, route3), so no routed database was written in this session, and no whole `signoff run`
+has been made. The design is not signed off.
+
+Sign-off's `rtl` check failed on the placed netlist, because Yosys's memory pass renamed the registers of unpacked
+arrays (rtl1). Synthesis now maps the arrays word by word, and `rtl` passed on a test synthesis. That netlist adds
+128 clock gates on the `die_state` flops, and its flow run through the tree and the global route with the new
+repair rounds (grt3) had not ended when this was written. Every database so far comes from the synthesis before the
+fix.
 
 ## Known weaknesses
 
@@ -56,8 +60,8 @@ These were found by the models, the bench work, the flow runs or by reading the 
 * The top-level clock gates sit beside the clock entry and all hang on the `clk` port net, so registers in different
   branches share no clock cell. The 5% derate then applies in full to both clock paths of every path between
   branches, about 45 ps at the tree's 450 ps of insertion, and the clock reconvergence credit is zero (grt2).
-* Setup repair ran at placement and after the tree, not on global routes, so global route opens at -74.1 ps. A trial
-  of repair on global routes followed by a fresh global route came to -23.0 ps (TNS -1.4 ns); it is not in the flow.
+* Setup repair on global routes is new in the flow (two rounds, each with a full reroute). One round in a trial
+  took -74.1 to -23.0 ps (grt3); the two-round stage has not yet finished a run.
 * Sign-off's `rtl` check fails on the layout in progress, which was synthesised before the naming fix (rtl1).
 * The detailed router leaves about 25,000 violations after its first iteration, two thirds of them end-of-line
   keep-out and spacing on M2 where cell pins are reached, and a second iteration takes well over an hour (route2).
