@@ -43,8 +43,8 @@ gatesim, size, equiv, structure, crossings, placement, macros and grid pass.
 
 Open: a detailed route of the frozen RTL, the GDS and the views, the layout, timing and deck groups of sign-off,
 and the project's own checks on the routed design (rule check, skew, SLVT share, idle power, IR at the second bump
-offset, scan shift). The detailed router took 72 to 86 minutes for its first iteration and over an hour for a
-fifth of the second (route2, route3), so no routed database was written in this session, and no whole `signoff run`
+offset, scan shift). The detailed router took 72 to 86 minutes for its first iteration and 10 to 17 minutes for each tenth
+of the second (route2, route3), so no routed database was written in this session, and no whole `signoff run`
 has been made. The design is not signed off.
 
 Sign-off's `rtl` check failed on the placed netlist, because Yosys's memory pass renamed the registers of unpacked
