@@ -38,3 +38,16 @@ and all its traffic phases as well. The idle run now ends with 1,000 quiet
 cycles and prints that window. The figure above is therefore not the
 specification's idle case, and it rests on placement parasitics. The
 Verilator build of the gate-level bench takes about 30 minutes.
+
+power2: the quiet window
+------------------------
+
+The same netlist and database, with the idle run's new quiet window (1,000
+cycles after the idle run's queues drain, clocks and ticks running, no
+command)::
+
+  idle_power: idle standard-cell power 1.718890e-03 W (macros and pads excluded)
+  idle_power PASS: idle is 9.37% of workload standard-cell power (limit 15%)
+
+Of the idle window's 3.14 mW in all, 1.52 mW is leakage at TT. The figure
+still rests on placement parasitics and the placed netlist, before the tree.

@@ -13,7 +13,8 @@ place4,place3 on the fixed outline (202.5 x 162.0 um),place,1.1,0.0,,,,,69511
 cts6,cts5 scripts run to the end on place4,cts,1.6,0.0,12.3,,,,80462
 skew1,leaf trim on global-route parasitics and scan enable buffering,skew,2.5,0.0,12.3,,,,80906
 grt2,global route of skew1,global route,-74.1,-18498.1,1.9,0,,,80906
-power1,idle power on the placed netlist (whole idle run as window),idle power,,,,,,,
+power1,idle power on the placed netlist (whole idle run as window),idle power: 20.89% (FAIL),,,,,,,
+power2,idle power on the placed netlist (quiet window),idle power: 9.37% (PASS),,,,,,,
 grt3,trial: repair on global routes and a full reroute (outside the flow),global route,-23.0,-1434.5,12.3,,,,
 route2,detailed route of grt2 on 8 threads,detailed route (stopped in the second iteration),,,,0,25316 after the first iteration,,
 route3,detailed route of grt2 on 12 threads,detailed route (second iteration running at the end of the session),,,,0,25316 after the first iteration,,

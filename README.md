@@ -27,7 +27,7 @@ ec5a9de.
 | SLVT share | at most 32% of instances | 0.1% placed | place3 |
 | Skew in `clk` | at most 80 ps | 78.1 ps at SS and 80.8 ps at FF with placement parasitics, after the leaf trim | skew1 |
 | Routing | no overflow, no DRC marker | global route: 0 overflow; detailed route: 25,316 violations after the first iteration, no routed database yet | grt2, route2, route3 |
-| Idle power | at most 15% of full load | 20.9% on placement parasitics, with the whole idle run as the idle window, not the quiet window that the idle run now prints (an estimate) | power1 |
+| Idle power | at most 15% of full load | 9.37% on the placed netlist with placement parasitics, in the quiet window of the idle run (an estimate); 20.9% with the whole idle run as the window | power2, power1 |
 | Static IR drop | at most 2% per rail | not run yet | |
 | Manufacturability rule check | zero of each kind | not run yet (no routed database) | |
 | Bench | 12 runs pass | 12 of 12 pass | bench |
