@@ -13,3 +13,29 @@ The router then started its second iteration: ``-droute_end_iter`` names
 the last iteration to run, counted from 0, so the value 1 runs two. Stopping
 the run would have lost the first iteration too, since the database is
 written only at the end, so it went on.
+
+The second iteration took 126 minutes and brought the violations from
+25,316 to 4,166. The run ended after 3 hours 18 minutes and 34.7 CPU hours,
+at a peak of 29.8 GB, and wrote ``5_2_route.odb``::
+
+  [INFO DRT-0199]   Number of violations = 4166.
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+  CutSpcTbl            0      0      0      0     57      0      2      0      5      0      6
+  EOL                  0    404      0     46      0     29      0      0      0      0      0
+  Metal Spacing       28    130      0    542      0     20      0      3      0      5      0
+  Recheck              3    212      0    170      0     23      0      0      0      0      0
+  Short                0    192      4    104      0     21      0      0      0      0      0
+  eolKeepOut           0   1884      0    171      0    102      0      3      0      0      0
+  Total wire length = 479180 um.
+  Total number of vias = 847033.
+
+=========  ============  ============
+Iteration  Violations    Minutes
+=========  ============  ============
+0          25,316        72
+1          4,166         126
+=========  ============  ============
+
+The layout is dirty: M2 end-of-line keep-out is still the largest kind. Its
+finish, GDS and sign-off had started but not ended when the session closed,
+so no figure of the routed layout is recorded here.
