@@ -26,7 +26,7 @@ ec5a9de.
 | Outline | 1.25:1, 52% starting utilisation | 202.5 x 162.0 um die, 51.7% planned, 50.6% placed | place3 |
 | SLVT share | at most 32% of instances | 0.1% placed | place3 |
 | Skew in `clk` | at most 80 ps | 78.1 ps at SS and 80.8 ps at FF with placement parasitics, after the leaf trim | skew1 |
-| Routing | no overflow, no DRC marker | global route: 0 overflow; detailed route: 25,316 violations after the first iteration, no routed database yet | grt2, route2, route3 |
+| Routing | no overflow, no DRC marker | global route: 0 overflow; detailed route: 4,166 router violations after two iterations (25,316 after one) | grt2, route3 |
 | Idle power | at most 15% of full load | 9.37% on the placed netlist with placement parasitics, in the quiet window of the idle run (an estimate); 20.9% with the whole idle run as the window | power2, power1 |
 | Static IR drop | at most 2% per rail | not run yet | |
 | Manufacturability rule check | zero of each kind | not run yet (no routed database) | |
@@ -41,11 +41,12 @@ placement, the clock tree with its leaf trim, global routing without overflow, t
 of sign-off that run without a layout (lock, design, bench, coverage, mutants). On the placed netlist, sign-off's
 gatesim, size, equiv, structure, crossings, placement, macros and grid pass.
 
-Open: a detailed route of the frozen RTL, the GDS and the views, the layout, timing and deck groups of sign-off,
-and the project's own checks on the routed design (rule check, skew, SLVT share, idle power, IR at the second bump
-offset, scan shift). The detailed router took 72 to 86 minutes for its first iteration and 10 to 17 minutes for each tenth
-of the second (route2, route3), so no routed database was written in this session, and no whole `signoff run`
-has been made. The design is not signed off.
+Open: a clean detailed route of the frozen RTL, the GDS and the views, the layout, timing and deck groups of
+sign-off, and the project's own checks on the routed design (rule check, skew, SLVT share, idle power, IR at the
+second bump offset, scan shift). The detailed router took 72 to 86 minutes for its first iteration and 126 for its
+second (route2, route3). route3 wrote a routed database with 4,166 router violations after 3 hours 18 minutes on 12
+threads; its finish, GDS and sign-off had not ended when this was written, so no whole `signoff run` has been made.
+The design is not signed off.
 
 Sign-off's `rtl` check failed on the placed netlist, because Yosys's memory pass renamed the registers of unpacked
 arrays (rtl1). Synthesis now maps the arrays word by word, and `rtl` passed on a test synthesis. That netlist adds
