@@ -36,6 +36,16 @@ Iteration  Violations    Minutes
 1          4,166         126
 =========  ============  ============
 
-The layout is dirty: M2 end-of-line keep-out is still the largest kind. Its
-finish, GDS and sign-off had started but not ended when the session closed,
-so no figure of the routed layout is recorded here.
+The layout is dirty: M2 end-of-line keep-out is still the largest kind.
+The finish stage, run from this database without the ECO, filled the rows
+and timed the extracted layout in 5 minutes::
+
+  [fcs] final: setup wns ss -68.5 ps, tns -18181.7 ps, hold wns ss 7.6 ps, ff -1.3 ps
+
+and the GDS was streamed from its DEF. The picture is
+``route3_layout.png``. Setup stays near grt2's -74.1 ps, so the routes did not
+move timing much; the misses are the ones grt2 describes. Sign-off was
+started on this layout in four groups and the own checks beside it; what had
+ended when this was written is in the README.
+
+.. image:: route3_layout.png

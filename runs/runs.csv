@@ -17,5 +17,5 @@ power1,idle power on the placed netlist (whole idle run as window),idle power: 2
 power2,idle power on the placed netlist (quiet window),idle power: 9.37% (PASS),,,,,,,
 grt3,trial: repair on global routes and a full reroute (outside the flow),global route,-23.0,-1434.5,12.3,,,,
 route2,detailed route of grt2 on 8 threads,detailed route (stopped in the second iteration),,,,0,25316 after the first iteration,,
-route3,detailed route of grt2 on 12 threads (two iterations),detailed route,,,,0,4166,,
+route3,detailed route of grt2 on 12 threads (two iterations),finish and GDS,-68.5,-18181.7,-1.3,0,4166,,
 place5,synthesis with RTL register names (word-by-word arrays),place,2.9,0.0,,,,,69124

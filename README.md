@@ -5,7 +5,7 @@ and 4 KB write units from the FTL engine, collects writes per die into four-plan
 writes through per-channel queues, and issues read, program, suspend and resume commands to 16 channel sequencers
 of 8 dies each. It is one flat block in ASAP7 at 850 MHz (1.176 ns), with eleven SRAM macros.
 
-![Placed layout](runs/layout.png)
+![Routed layout, route3](runs/route3_layout.png)
 
 ## Status
 
