@@ -17,19 +17,19 @@ ec5a9de.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | placed WNS +1.1 ps (ideal clocks); after the tree +2.5 ps; global route -74.1 ps, TNS -18.5 ns; -23.0 ps after one round of repair on global routes | place4, skew1, grt2, grt3 |
-| Hold | met at SS and FF | +12.3 ps at FF after the tree; +1.9 ps at FF on global routes | skew1, grt2 |
+| Clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | routed and extracted, flow's own timing: -68.5 ps, TNS -18.2 ns; global route -74.1 ps; -23.0 ps after one round of repair on global routes | route3, grt2, grt3 |
+| Hold | met at SS and FF | routed and extracted, flow's own timing: +7.6 ps at SS, -1.3 ps at FF | route3 |
 | Reads issued | one every 2 cycles or faster (`cycles_per_read` at most 2.0) | 1.248 | bench workload |
 | Idle read latency | at most 8 cycles | 5 | bench latency |
-| Size | about 50,000 placed cells, eleven SRAMs | 69,511 placed cells (RQ_DEPTH 12), 80,906 after the tree, 8 + 3 SRAMs | place4, skew1 |
+| Size | about 50,000 placed cells, eleven SRAMs | 69,511 placed cells (RQ_DEPTH 12), 80,906 after the tree, 8 + 3 SRAMs | place4, route3 |
 | Macro area | at least 6,700 um2 | 6,701.4 um2 | place3 |
 | Outline | 1.25:1, 52% starting utilisation | 202.5 x 162.0 um die, 51.7% planned, 50.6% placed | place3 |
-| SLVT share | at most 32% of instances | 0.1% placed | place3 |
-| Skew in `clk` | at most 80 ps | 78.1 ps at SS and 80.8 ps at FF with placement parasitics, after the leaf trim | skew1 |
+| SLVT share | at most 32% of instances | 0.54% (440 of 80,906), SLVT script | route3 |
+| Skew in `clk` | at most 80 ps | 75.1 ps at SS and 56.7 ps at FF on the extracted routes, skew script | route3 |
 | Routing | no overflow, no DRC marker | global route: 0 overflow; detailed route: 4,166 router violations after two iterations (25,316 after one) | grt2, route3 |
 | Idle power | at most 15% of full load | 9.37% on the placed netlist with placement parasitics, in the quiet window of the idle run (an estimate); 20.9% with the whole idle run as the window | power2, power1 |
 | Static IR drop | at most 2% per rail | not run yet | |
-| Manufacturability rule check | zero of each kind | not run yet (no routed database) | |
+| Manufacturability rule check | zero of each kind | 69 trunk segments off M6/M7; 0 unpadded pin-dense cells; 0 shapes on reserved M7 tracks | route3 |
 | Bench | 12 runs pass | 12 of 12 pass | bench |
 | Coverage | 90% of lines and branches | passes | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30 (90%), 20 of 20 | CI on ec5a9de |
@@ -41,12 +41,14 @@ placement, the clock tree with its leaf trim, global routing without overflow, t
 of sign-off that run without a layout (lock, design, bench, coverage, mutants). On the placed netlist, sign-off's
 gatesim, size, equiv, structure, crossings, placement, macros and grid pass.
 
-Open: a clean detailed route of the frozen RTL, the GDS and the views, the layout, timing and deck groups of
-sign-off, and the project's own checks on the routed design (rule check, skew, SLVT share, idle power, IR at the
-second bump offset, scan shift). The detailed router took 72 to 86 minutes for its first iteration and 126 for its
-second (route2, route3). route3 wrote a routed database with 4,166 router violations after 3 hours 18 minutes on 12
-threads; its finish, GDS and sign-off had not ended when this was written, so no whole `signoff run` has been made.
-The design is not signed off.
+Open: a clean detailed route and a whole `signoff run`. route3 wrote a routed database with 4,166 router violations
+after two iterations (3 hours 18 minutes on 12 threads), and its GDS was streamed. Sign-off was then run on it in
+four groups (`--only`, so each verdict is partial): placement, grid, size, structure, crossings and equiv pass,
+antenna is not applicable on ASAP7, and lvs fails with 182 shorts, VDD to VSS among them. The timing, routing, power,
+IR, drc and gatesim groups had not ended when this was written. Of the own checks on route3, skew (75.1 ps) and SLVT
+share pass, and the rule check fails on 69 trunk segments off M6/M7. Idle power, IR at the second bump offset and
+the scan shift have not run on the routed netlist, and the views have not been built. Each miss is listed in
+`signoff/pending`. The design is not signed off.
 
 Sign-off's `rtl` check failed on the placed netlist, because Yosys's memory pass renamed the registers of unpacked
 arrays (rtl1). Synthesis now maps the arrays word by word, and `rtl` passed on a test synthesis. That netlist adds
