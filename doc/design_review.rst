@@ -74,7 +74,8 @@ Plan review
      - Clock tree stage with the skew script, then sign-off timing at SS and FF. Open: the clock-tree run cts4
        gave 94 ps of skew with estimated parasitics, set by the ungated registers on the trunk. A leaf trim stage
        after the tree (skew1) delays early leaves on global-route parasitics; the skew script then read 78.1 ps at
-       SS and 80.8 ps at FF on placement parasitics. The routed figure and sign-off timing are not in yet.
+       SS and 80.8 ps at FF on placement parasitics, and 75.1 ps at SS and 56.7 ps at FF on the extracted routes
+       of route3, within the limit. Sign-off's timing and port-skew checks on that layout had not ended.
    * - R10
      - A closed gate drops credit and status pulses.
      - serious

@@ -45,7 +45,17 @@ and timed the extracted layout in 5 minutes::
 and the GDS was streamed from its DEF. The picture is
 ``route3_layout.png``. Setup stays near grt2's -74.1 ps, so the routes did not
 move timing much; the misses are the ones grt2 describes. Sign-off was
-started on this layout in four groups and the own checks beside it; what had
-ended when this was written is in the README.
+started on this layout in four groups and the own checks beside it. What
+had ended when this was written::
+
+  PASS  placement    4 of 4 items passed, 144 s
+  PASS  grid         7 of 7 items passed, 225 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  size / structure / crossings / equiv
+  FAIL  lvs          6 of 7 items passed, 421 s
+        fail shorts: 182 shorts: VDD to VSS to _000220_ to _000691_, ...
+  clock_skew PASS: 75.1 ps worst skew (SS 75.1 ps, FF 56.7 ps; limit 80 ps)
+  slvt_share PASS: 0.54% SLVT (440 of 80906, limit 32%)
+  rule_check FAIL: 69 trunk segments off M6/M7, 0 unpadded pin-dense instances, 0 shapes on reserved tracks
 
 .. image:: route3_layout.png
