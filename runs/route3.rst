@@ -57,5 +57,16 @@ had ended when this was written::
   clock_skew PASS: 75.1 ps worst skew (SS 75.1 ps, FF 56.7 ps; limit 80 ps)
   slvt_share PASS: 0.54% SLVT (440 of 80906, limit 32%)
   rule_check FAIL: 69 trunk segments off M6/M7, 0 unpadded pin-dense instances, 0 shapes on reserved tracks
+  scan_shift PASS: 16 of 16 chains shift correctly (9361 flops)
+  PASS  gatesim, power, corners, parasitics, macros
+  FAIL  slack        32 of 36 items passed, 764 s
+        fail setup/func/SS: -0.068516 ns (at least 0), u_coalesce.apply_die[1]$_DFFE_PP_/QN to _125759_/ENA; 762 of 20168 endpoints miss, by 18.18 ns in all
+        fail hold/func/FF: -0.001178 ns (at least 0), iss_credit[4] to u_status.credit_pulse[4]$_SDFF_PN0_/D; 2 of 20164 endpoints miss
+        fail setup/shift/SS: -0.14532 ns (at least 0), rst_n to g_channel[4].u_channel.suspend_count[0][11]$_SDFFCE_PP0P_/D; 1208 of 20166 endpoints miss
+  FAIL  electrical   11 of 13 items passed, 752 s
+        fail slew/func/SS: 4 pins over; worst _114795_/A1 0.3718 ns (at most 0.32)
+
+Sign-off's setup figure equals the flow's (-68.5 ps). The shift-mode misses
+come from the raw ``rst_n``, which bypasses its synchroniser in shift mode.
 
 .. image:: route3_layout.png

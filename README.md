@@ -30,7 +30,7 @@ ec5a9de.
 | Idle power | at most 15% of full load | 9.37% on the placed netlist with placement parasitics, in the quiet window of the idle run (an estimate); 20.9% with the whole idle run as the window | power2, power1 |
 | Static IR drop | at most 2% per rail | not run yet | |
 | Manufacturability rule check | zero of each kind | 69 trunk segments off M6/M7; 0 unpadded pin-dense cells; 0 shapes on reserved M7 tracks | route3 |
-| Bench | 12 runs pass | 12 of 12 pass | bench |
+| Bench | 12 runs pass | 12 of 12 pass; gate-level on route3's netlist passes (sign-off gatesim) | bench, route3 |
 | Coverage | 90% of lines and branches | passes | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30 (90%), 20 of 20 | CI on ec5a9de |
 
@@ -43,11 +43,13 @@ gatesim, size, equiv, structure, crossings, placement, macros and grid pass.
 
 Open: a clean detailed route and a whole `signoff run`. route3 wrote a routed database with 4,166 router violations
 after two iterations (3 hours 18 minutes on 12 threads), and its GDS was streamed. Sign-off was then run on it in
-four groups (`--only`, so each verdict is partial): placement, grid, size, structure, crossings and equiv pass,
-antenna is not applicable on ASAP7, and lvs fails with 182 shorts, VDD to VSS among them. The timing, routing, power,
-IR, drc and gatesim groups had not ended when this was written. Of the own checks on route3, skew (75.1 ps) and SLVT
-share pass, and the rule check fails on 69 trunk segments off M6/M7. Idle power, IR at the second bump offset and
-the scan shift have not run on the routed netlist, and the views have not been built. Each miss is listed in
+four groups (`--only`, so each verdict is partial): placement, macros, grid, size, structure, crossings, equiv,
+gatesim, power, corners and parasitics pass, and antenna is not applicable on ASAP7. slack fails (setup -68.5 ps at
+SS in func, -145.3 ps in shift from `rst_n`, hold -1.2 ps at FF on two `iss_credit` inputs), electrical fails on four
+slew pins, and lvs on 182 shorts, VDD to VSS among them. The routing, IR, drc and the remaining timing checks had
+not ended when this was written. Of the own checks on route3, skew (75.1 ps), SLVT share (0.54%) and the scan shift
+(16 of 16 chains, 9,361 flops) pass, and the rule check fails on 69 trunk segments off M6/M7. Idle power and IR at
+the second bump offset have not run on the routed netlist, and the views have not been built. Each miss is listed in
 `signoff/pending`. The design is not signed off.
 
 Sign-off's `rtl` check failed on the placed netlist, because Yosys's memory pass renamed the registers of unpacked
