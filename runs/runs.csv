@@ -19,3 +19,4 @@ grt3,trial: repair on global routes and a full reroute (outside the flow),global
 route2,detailed route of grt2 on 8 threads,detailed route (stopped in the second iteration),,,,0,25316 after the first iteration,,
 route3,detailed route of grt2 on 12 threads (two iterations),finish and GDS,-68.5,-18181.7,-1.3,0,4166,,
 place5,synthesis with RTL register names (word-by-word arrays),place,2.9,0.0,,,,,69124
+grt4,trial: track reserve falling from 0.55 on M2 to 0.15 on M5-M7 (outside the flow),global route,-56.1,,,0,,,
