@@ -54,7 +54,7 @@ Plan review
      - serious
      - Every gate is forced open while the synchronised reset is asserted, for at least four cycles.
      - Four-state reset simulation: passes, no control output unknown. Gate-level runs from random starts
-       (sign-off ``gatesim``): not run yet. The reset-open term at the gates was later removed for timing; the
+       (sign-off ``gatesim``) on route3's routed netlist: pass. The reset-open term at the gates was later removed for timing; the
        enable flops reset to open, so the gates open from the second reset cycle, and the check still passes.
    * - R7
      - A core reset alone leaves the sequencers holding commands and a cut burst.
