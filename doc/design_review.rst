@@ -85,7 +85,9 @@ Plan review
      - The store row exceeds 2% static drop.
      - serious, estimate
      - Denser M8 and M9 straps over the row; IR at two bump offsets.
-     - IR run on the placed database at both offsets, then sign-off ``ir``. Not run yet. The M8 pitch is halved
+     - IR run at both offsets, then sign-off ``ir``. The IR script at the shifted offset on route3's routed
+       layout with the workload's activity: 1.53% (10.70 mV on VSS), within 2% (power3). Sign-off's ``ir`` at
+       the nominal offset: had not ended on route3. The M8 pitch is halved
        over the whole block instead of over the row alone, because the grid generator drew only one of two M8
        stripe sets in one grid.
    * - R12

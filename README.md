@@ -27,8 +27,8 @@ ec5a9de.
 | SLVT share | at most 32% of instances | 0.54% (440 of 80,906), SLVT script | route3 |
 | Skew in `clk` | at most 80 ps | 75.1 ps at SS and 56.7 ps at FF on the extracted routes, skew script | route3 |
 | Routing | no overflow, no DRC marker | global route: 0 overflow; detailed route: 4,166 router violations after two iterations (25,316 after one) | grt2, route3 |
-| Idle power | at most 15% of full load | 9.37% on the placed netlist with placement parasitics, in the quiet window of the idle run (an estimate); 20.9% with the whole idle run as the window | power2, power1 |
-| Static IR drop | at most 2% per rail | not run yet | |
+| Idle power | at most 15% of full load | 10.23% on route3's routed netlist with extracted parasitics, in the quiet window of the idle run; 9.37% on the placed netlist (power2) | power3 |
+| Static IR drop | at most 2% per rail | 1.53% (10.70 mV on VSS) at the shifted bump offset on route3, IR script; sign-off's nominal-offset run had not ended | power3 |
 | Manufacturability rule check | zero of each kind | 69 trunk segments off M6/M7; 0 unpadded pin-dense cells; 0 shapes on reserved M7 tracks | route3 |
 | Bench | 12 runs pass | 12 of 12 pass; gate-level on route3's netlist passes (sign-off gatesim) | bench, route3 |
 | Coverage | 90% of lines and branches | passes | signoff coverage |
@@ -48,8 +48,10 @@ gatesim, power, corners and parasitics pass, and antenna is not applicable on AS
 SS in func, -145.3 ps in shift from `rst_n`, hold -1.2 ps at FF on two `iss_credit` inputs), electrical fails on four
 slew pins, and lvs on 182 shorts, VDD to VSS among them. The routing, IR, drc and the remaining timing checks had
 not ended when this was written. Of the own checks on route3, skew (75.1 ps), SLVT share (0.54%) and the scan shift
-(16 of 16 chains, 9,361 flops) pass, and the rule check fails on 69 trunk segments off M6/M7. Idle power and IR at
-the second bump offset have not run on the routed netlist, and the views have not been built. Each miss is listed in
+(16 of 16 chains, 9,361 flops) pass, and the rule check fails on 69 trunk segments off M6/M7. Idle power (10.23%) and
+IR at the second bump offset (1.53%) pass on route3's routed layout (power3). The hand-off views were written
+from route3 by hand with the flow's view scripts, each timing view in a session of its own; `make views` has not
+run as a target. Each miss is listed in
 `signoff/pending`. The design is not signed off.
 
 Sign-off's `rtl` check failed on the placed netlist, because Yosys's memory pass renamed the registers of unpacked
