@@ -238,8 +238,9 @@ in a read time, so the workload run's ``cycles_per_read`` is unaffected.
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen at the commit that the README names. Later RTL changes need a reason from a report, a review
-or a failing test. The outline is derived from the frozen RTL's synthesis:
+The RTL is frozen at commit 55b1483. Later RTL changes need a reason from a report, a review or a failing test.
+The outline is derived from the frozen RTL's first synthesis (before the word-by-word array mapping, which
+changes register names and adds clock gates but no function):
 
 ==========================================  ==============
 Item                                        Value
@@ -256,4 +257,5 @@ Die width to height                         1.25
 ==========================================  ==============
 
 Placement and timing repair grow the cells to about 9,200 um2, so the placed utilisation is about 51% without
-padding and 53% with it.
+padding and 53% with it. The synthesis with word-by-word array mapping placed at 9,091.1 um2 of cells and 50.5%
+utilisation without padding (place5), so the outline stands for it.
