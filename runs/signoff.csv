@@ -1,0 +1,20 @@
+name,figure,value
+fcs,bench_cycles_per_read,1.248
+fcs,bench_idle_read_latency_cycles,5
+fcs,bench_idle_window_end_ns,4626.4
+fcs,bench_idle_window_start_ns,3450.4
+fcs,bench_workload_window_end_ns,5796.5
+fcs,bench_workload_window_start_ns,1286.5
+fcs,cell_area_um2,10668
+fcs,core_area_um2,31249
+fcs,die_area_um2,32805
+fcs,excepted_endpoints,8652
+fcs,exceptions,16
+fcs,hold_slack_ns,0.000415
+fcs,max_delays_ns,1.176
+fcs,period_ns,1.176
+fcs,power_mw,58.2065
+fcs,setup_slack_ns,-0.123241
+fcs,synth_cells,68688
+fcs,timed_endpoints,41000
+fcs,wire_length_um,493990
