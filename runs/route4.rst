@@ -58,3 +58,26 @@ Hold FF (ps)       -1.3          +6.4
 =================  ============  ============
 
 .. image:: route4_layout.png
+
+Own checks
+----------
+
+``make -k own-checks BUILD=build/fcs2`` on route4's database, beside the
+whole sign-off run (signoff1)::
+
+  PASS: outline 1.25:1: 202.500 x 162.000 um, 1.2500
+  PASS: utilisation near 52%: 52.3% with padding, 50.5% without
+  rule_check FAIL: 89 trunk segments off M6/M7, 0 unpadded pin-dense instances, 159 shapes on reserved tracks
+  clock_skew PASS: 69.1 ps worst skew (SS 69.1 ps, FF 44.3 ps; limit 80 ps)
+  slvt_share PASS: 0.83% SLVT (686 of 82942, limit 32%)
+  idle_power PASS: idle is 10.01% of workload standard-cell power (limit 15%)
+  ir_offset PASS: 1.54% worst static drop (10.80 mV on VSS at the shifted offset, limit 2.0%)
+  scan_shift PASS: 16 of 16 chains shift correctly (9361 flops)
+  reset_x_check PASS: 0 unknown control output values after reset
+
+The trunk segments off M6/M7 lie on trunk nets that also drive one of the
+tree builder's dummy load inverters (``clkload*``), which the global router
+then routes as leaf nets in the signal layers; route3 had 69 of them. The
+159 shapes on reserved M7 tracks are via landings of clock nets on the
+tracks' routing obstructions, which the router's later iterations would
+have to clear; route3, after two iterations, had none.

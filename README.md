@@ -5,60 +5,55 @@ and 4 KB write units from the FTL engine, collects writes per die into four-plan
 writes through per-channel queues, and issues read, program, suspend and resume commands to 16 channel sequencers
 of 8 dies each. It is one flat block in ASAP7 at 850 MHz (1.176 ns), with eleven SRAM macros.
 
-![Routed layout, route3](runs/route3_layout.png)
+![Routed layout, route4](runs/route4_layout.png)
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 55b1483. The figures below come from the runs named
-in the last column, recorded under [runs/](runs/), from `signoff run signoff/fcs.toml --only design,bench` on
-commit f1ea951 (bench, latency and workload figures), and from the CI run on commit ec5a9de (coverage and mutants,
-`make -j 4 ci` in a fresh clone, exit 0 after 21 minutes). The layout in progress was synthesised before commit
-ec5a9de.
+The design is **not signed off**. The RTL is frozen at commit 55b1483. The layout figures below come from route4 and
+from the whole sign-off run on it (signoff1, `signoff run signoff/fcs.toml --record`, both modes, with the flow of
+commit 220d76f), recorded under [runs/](runs/) and in `runs/signoff.csv`. route4 is the synthesis with RTL register
+names, taken through the tree, the global route with two repair rounds and one iteration of the detailed router.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | routed and extracted, flow's own timing: -68.5 ps, TNS -18.2 ns; global route -74.1 ps; -23.0 ps after one round of repair on global routes | route3, grt2, grt3 |
-| Hold | met at SS and FF | routed and extracted, flow's own timing: +7.6 ps at SS, -1.3 ps at FF | route3 |
-| Reads issued | one every 2 cycles or faster (`cycles_per_read` at most 2.0) | 1.248 | bench workload |
-| Idle read latency | at most 8 cycles | 5 | bench latency |
-| Size | about 50,000 placed cells, eleven SRAMs | 69,511 placed cells (RQ_DEPTH 12), 80,906 after the tree, 8 + 3 SRAMs | place4, route3 |
+| Clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | func: setup +3.5 ps at SS on the extracted routes (sign-off); shift: -123.2 ps at SS on the raw `rst_n` bound | signoff1 |
+| Hold | met at SS and FF | +0.4 ps at SS, +5.3 ps at FF in both modes (sign-off) | signoff1 |
+| Reads issued | one every 2 cycles or faster (`cycles_per_read` at most 2.0) | 1.248 | signoff1 bench |
+| Idle read latency | at most 8 cycles | 5 | signoff1 bench |
+| Size | about 50,000 placed cells, eleven SRAMs | 69,124 placed cells (RQ_DEPTH 12), 82,942 after the tree and repair, 8 + 3 SRAMs | place5, grt5 |
 | Macro area | at least 6,700 um2 | 6,701.4 um2 | place3 |
-| Outline | 1.25:1, 52% starting utilisation | 202.5 x 162.0 um die, 51.7% planned, 50.6% placed | place3 |
-| SLVT share | at most 32% of instances | 0.54% (440 of 80,906), SLVT script | route3 |
-| Skew in `clk` | at most 80 ps | 75.1 ps at SS and 56.7 ps at FF on the extracted routes, skew script | route3 |
-| Routing | no overflow, no DRC marker | global route: 0 overflow; detailed route: 4,166 router violations after two iterations (25,316 after one) | grt2, route3 |
-| Idle power | at most 15% of full load | 10.23% on route3's routed netlist with extracted parasitics, in the quiet window of the idle run; 9.37% on the placed netlist (power2) | power3 |
-| Static IR drop | at most 2% per rail | 1.53% (10.70 mV on VSS) at the shifted bump offset on route3, IR script; sign-off's nominal-offset run had not ended | power3 |
-| Manufacturability rule check | zero of each kind | 69 trunk segments off M6/M7; 0 unpadded pin-dense cells; 0 shapes on reserved M7 tracks | route3 |
-| Bench | 12 runs pass | 12 of 12 pass; gate-level on route3's netlist passes (sign-off gatesim) | bench, route3 |
-| Coverage | 90% of lines and branches | passes | signoff coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 (90%), 20 of 20 | CI on ec5a9de |
+| Outline | 1.25:1, 52% starting utilisation | 202.5 x 162.0 um die, 52.3% placed with padding, 50.5% without | place5, floorplan check |
+| SLVT share | at most 32% of instances | 0.83% (686 of 82,942), SLVT script | route4 |
+| Skew in `clk` | at most 80 ps | 69.1 ps at SS and 44.3 ps at FF on the extracted routes, skew script | route4 |
+| Routing | no overflow, no DRC marker | global route: 0 overflow; detailed route stopped after one iteration: 20,675 router violations, 13,232 markers in sign-off's routing check, 926 shorts in lvs | grt5, route4, signoff1 |
+| Idle power | at most 15% of full load | 10.01% on route4's routed netlist with extracted parasitics, in the quiet window of the idle run (10.23% on route3) | route4, power3 |
+| Static IR drop | at most 2% per rail | nominal bump offset: 1.73% (12.1 mV on VDD), sign-off ir; shifted offset: 1.54% (10.80 mV on VSS), IR script | signoff1, route4 |
+| Manufacturability rule check | zero of each kind | 89 trunk segments off M6/M7; 0 unpadded pin-dense cells; 159 shapes on reserved M7 tracks | route4 |
+| Bench | 12 runs pass | 12 of 12 pass; gate-level on route4's netlist passes (sign-off gatesim) | signoff1 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.75% of branches (400 of 401) | signoff1 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 (90%) and 20 of 20 caught; survivors 19, 32 and 34 | signoff1 |
 
 ## Closed and open
 
 Closed: specification, models, reference model, full RTL and bench, constraints for both modes, the flow through
-placement, the clock tree with its leaf trim, global routing without overflow, the CI checks, and the function groups
-of sign-off that run without a layout (lock, design, bench, coverage, mutants). On the placed netlist, sign-off's
-gatesim, size, equiv, structure, crossings, placement, macros and grid pass.
+placement, the clock tree with its leaf trim, global routing without overflow and with setup repair, the CI checks,
+and a first whole `signoff run` on a routed GDS in both modes (signoff1). In that run lock, size, design, structure,
+crossings, placement, equiv, bench, coverage, grid, macros, parasitics, corners, power, gatesim, ir, mutants,
+exceptions, clocks, constrained, sdc and goals pass, and `rtl` now matches the netlist (its only fail is a stale
+pending row, since removed). Setup and hold in func mode pass at every corner on the extracted routes.
 
-Open: a clean detailed route and a whole `signoff run`. route3 wrote a routed database with 4,166 router violations
-after two iterations (3 hours 18 minutes on 12 threads), and its GDS was streamed. Sign-off was then run on it in
-four groups (`--only`, so each verdict is partial): placement, macros, grid, size, structure, crossings, equiv,
-gatesim, power, corners and parasitics pass, and antenna is not applicable on ASAP7. slack fails (setup -68.5 ps at
-SS in func, -145.3 ps in shift from `rst_n`, hold -1.2 ps at FF on two `iss_credit` inputs), electrical fails on four
-slew pins, and lvs on 182 shorts, VDD to VSS among them. The routing, IR, drc and the remaining timing checks had
-not ended when this was written. Of the own checks on route3, skew (75.1 ps), SLVT share (0.54%) and the scan shift
-(16 of 16 chains, 9,361 flops) pass, and the rule check fails on 69 trunk segments off M6/M7. Idle power (10.23%) and
-IR at the second bump offset (1.53%) pass on route3's routed layout (power3). The hand-off views were written
-from route3 by hand with the flow's view scripts, each timing view in a session of its own; `make views` has not
-run as a target. Each miss is listed in
-`signoff/pending`. The design is not signed off.
+Open, each listed in `signoff/pending` with its figure:
 
-Sign-off's `rtl` check failed on the placed netlist, because Yosys's memory pass renamed the registers of unpacked
-arrays (rtl1). Synthesis now maps the arrays word by word, and `rtl` passed on a test synthesis. That netlist adds
-128 clock gates on the `die_state` flops, and its flow run through the tree and the global route with the new
-repair rounds (grt3) had not ended when this was written. Every database so far comes from the synthesis before the
-fix.
+* The detailed route. route4 stopped the router after its first iteration (69 minutes on 14 threads) so that the
+  whole sign-off could run in the time at hand. It left 20,675 violations, and sign-off counts 13,232 routing
+  markers, 926 shorts (VDD to VSS among them) and spacing, bend and enclosure breaks in 17 drc rules. A clean
+  route needs the router's later iterations, about two hours each at this size (route3).
+* Shift-mode setup: -123.2 ps at SS on 945 endpoints, from the raw `rst_n`, which reaches the flops through the
+  core reset synchroniser's scan bypass under a 1,176 ps bound. The flow repairs only func timing.
+* 21 pins over the 0.32 ns slew limit at SS, worst 0.366 ns.
+* The rule check: 89 trunk segments off M6/M7 and 159 shapes on the reserved M7 tracks (route4).
+
+The hand-off views (`make views`) were built from route4 after signoff1; see the views line below.
 
 ## Known weaknesses
 
@@ -67,11 +62,15 @@ These were found by the models, the bench work, the flow runs or by reading the 
 * The top-level clock gates sit beside the clock entry and all hang on the `clk` port net, so registers in different
   branches share no clock cell. The 5% derate then applies in full to both clock paths of every path between
   branches, about 45 ps at the tree's 450 ps of insertion, and the clock reconvergence credit is zero (grt2).
-* Setup repair on global routes is new in the flow (two rounds, each with a full reroute). One round in a trial
-  took -74.1 to -23.0 ps (grt3); the two-round stage has not yet finished a run.
-* Sign-off's `rtl` check fails on the layout in progress, which was synthesised before the naming fix (rtl1).
-* The detailed router leaves about 25,000 violations after its first iteration, two thirds of them end-of-line
-  keep-out and spacing on M2 where cell pins are reached, and a second iteration takes well over an hour (route2).
+* The detailed router leaves about 20,000 violations after its first iteration, mostly end-of-line keep-out and
+  shorts on M2 where cell pins are reached, and a second iteration took over two hours on route3's database. The
+  track reserve that falls from M2 to M5 cut M2's share by a third (grt4, route4).
+* The tree builder hangs dummy load inverters on some trunk nets. The global router then routes those nets as
+  leaf nets in the signal layers, which puts trunk segments off M6/M7 (route3, route4).
+* The architecture lets each raw reset enter only its synchroniser, but in scan mode the core reset bypasses the
+  synchroniser and reaches every flop. That bypass sets the shift-mode setup miss on `rst_n`.
+* The drc deck reports V7 enclosure breaks on the north edge and V6 spacing that may come from the grid's via
+  arrays (signoff1). Neither is traced yet.
 * A channel can pick a program while the pointer stream's queue is full. The program then waits in the channel's
   next-command register and holds back that channel's other commands until the queue has room.
 * Status events wait in one four-entry queue. By construction it holds at most two, but an overflow would drop
@@ -87,7 +86,7 @@ These were found by the models, the bench work, the flow runs or by reading the 
 * In shift mode the raw `rst_n` bypasses its synchroniser and reaches every flop, under one 1,176 ps bound.
 * The idle-power script builds the gate-level bench in Verilator, which takes about 30 minutes, and Verilator needs
   the project's own non-blocking flop models, since the kit's UDP tables lose a stage there.
-* Detailed routing is slow: the first iteration took 86 minutes on 8 threads and 72 on 12.
+* Detailed routing is slow: the first iteration took 86 minutes on 8 threads, 72 on 12 and 69 on 14.
 
 ## Documents
 
