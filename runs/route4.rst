@@ -75,9 +75,16 @@ whole sign-off run (signoff1)::
   scan_shift PASS: 16 of 16 chains shift correctly (9361 flops)
   reset_x_check PASS: 0 unknown control output values after reset
 
-The trunk segments off M6/M7 lie on trunk nets that also drive one of the
-tree builder's dummy load inverters (``clkload*``), which the global router
-then routes as leaf nets in the signal layers; route3 had 69 of them. The
-159 shapes on reserved M7 tracks are via landings of clock nets on the
-tracks' routing obstructions, which the router's later iterations would
-have to clear; route3, after two iterations, had none.
+The 89 trunk segments off M6/M7 lie on 11 of the trunk nets. On most of
+them they are one short M5 jog between two M5/M6 vias, where the router left
+M6 for a moment; on ``clknet_1_1_0_clk`` and ``delaynet_126_clk`` (25 and 28
+shapes) they run down to M2 to M4 away from any pin. Some of these nets also
+drive one of the tree builder's dummy load inverters and some do not, so
+the dummy loads do not explain them; the cause is not traced. route3 had 69
+on 4 nets.
+
+Of the 159 shapes on reserved M7 tracks, the ten that the check lists are
+M7 wires and vias of clock nets that sit on the tracks' routing
+obstructions, which the router's later iterations would have to clear;
+the other 149 were not read one by one. route3, after two iterations, had
+none.

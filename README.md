@@ -65,8 +65,8 @@ These were found by the models, the bench work, the flow runs or by reading the 
 * The detailed router leaves about 20,000 violations after its first iteration, mostly end-of-line keep-out and
   shorts on M2 where cell pins are reached, and a second iteration took over two hours on route3's database. The
   track reserve that falls from M2 to M5 cut M2's share by a third (grt4, route4).
-* The tree builder hangs dummy load inverters on some trunk nets. The global router then routes those nets as
-  leaf nets in the signal layers, which puts trunk segments off M6/M7 (route3, route4).
+* The detailed router leaves some clock trunk segments off M6/M7: short M5 jogs between M6 pieces on several trunk
+  nets, and longer runs down to M2 on a few (11 nets on route4, 4 on route3). The cause is not traced yet.
 * The architecture lets each raw reset enter only its synchroniser, but in scan mode the core reset bypasses the
   synchroniser and reaches every flop. That bypass sets the shift-mode setup miss on `rst_n`.
 * The drc deck reports V7 enclosure breaks on the north edge and V6 spacing that may come from the grid's via
