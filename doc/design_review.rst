@@ -54,7 +54,7 @@ Plan review
      - serious
      - Every gate is forced open while the synchronised reset is asserted, for at least four cycles.
      - Four-state reset simulation: passes, no control output unknown. Gate-level runs from random starts
-       (sign-off ``gatesim``) on route3's routed netlist: pass. The reset-open term at the gates was later removed for timing; the
+       (sign-off ``gatesim``) on route3's and route4's routed netlists: pass. The reset-open term at the gates was later removed for timing; the
        enable flops reset to open, so the gates open from the second reset cycle, and the check still passes.
    * - R7
      - A core reset alone leaves the sequencers holding commands and a cut burst.
@@ -71,11 +71,11 @@ Plan review
      - serious
      - Enable flops at leaf latency, gated branches balanced after the tree, macro clock pins on their unit's
        register tree.
-     - Clock tree stage with the skew script, then sign-off timing at SS and FF. Open: the clock-tree run cts4
-       gave 94 ps of skew with estimated parasitics, set by the ungated registers on the trunk. A leaf trim stage
-       after the tree (skew1) delays early leaves on global-route parasitics; the skew script then read 78.1 ps at
-       SS and 80.8 ps at FF on placement parasitics, and 75.1 ps at SS and 56.7 ps at FF on the extracted routes
-       of route3, within the limit. Sign-off's timing and port-skew checks on that layout had not ended.
+     - Clock tree stage with the skew script, then sign-off timing at SS and FF. The clock-tree run cts4 gave
+       94 ps of skew with estimated parasitics, set by the ungated registers on the trunk, so a leaf trim stage
+       after the tree delays early leaves on global-route parasitics. On route4's extracted routes the skew script
+       reads 69.1 ps at SS and 44.3 ps at FF (75.1 and 56.7 ps on route3), and the whole sign-off run signoff1
+       passes its clocks check and func setup and hold at every corner. Passes.
    * - R10
      - A closed gate drops credit and status pulses.
      - serious
@@ -85,9 +85,9 @@ Plan review
      - The store row exceeds 2% static drop.
      - serious, estimate
      - Denser M8 and M9 straps over the row; IR at two bump offsets.
-     - IR run at both offsets, then sign-off ``ir``. The IR script at the shifted offset on route3's routed
-       layout with the workload's activity: 1.53% (10.70 mV on VSS), within 2% (power3). Sign-off's ``ir`` at
-       the nominal offset: had not ended on route3. The M8 pitch is halved
+     - IR run at both offsets, then sign-off ``ir``. On route4 with the workload's activity: sign-off ``ir`` at
+       the nominal offset 1.73% (12.1 mV on VDD, at a payload macro), the IR script at the shifted offset 1.54%
+       (10.80 mV on VSS), both within 2% (signoff1, route4). Passes. The M8 pitch is halved
        over the whole block instead of over the row alone, because the grid generator drew only one of two M8
        stripe sets in one grid.
    * - R12
