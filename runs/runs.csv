@@ -24,3 +24,4 @@ power3,idle power and IR at the shifted offset on route3 (routed; extracted),idl
 grt5,synthesis with RTL names: tree; leaf trim; global route with two repair rounds,global route,-11.6,-80.4,11.8,0,,,82942
 route4,detailed route of grt5 on 14 threads (one iteration); finish and GDS,finish and GDS,-5.0,-11.9,5.4,0,20675,,
 signoff1,whole signoff run on route4 (both modes; recorded),signoff,-123.2 (shift),,0.4,,13232 router markers,10668,
+views1,hand-off views of route4 (make views),views,,,,,,,

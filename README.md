@@ -53,7 +53,9 @@ Open, each listed in `signoff/pending` with its figure:
 * 21 pins over the 0.32 ns slew limit at SS, worst 0.366 ns.
 * The rule check: 89 trunk segments off M6/M7 and 159 shapes on the reserved M7 tracks (route4).
 
-The hand-off views (`make views`) were built from route4 after signoff1; see the views line below.
+The hand-off views were built from route4 by `make views` (views1): abstract LEF, netlist, SPEF, SDC, pin order,
+GDS, and a Liberty view for SS and for FF, each written in a session with one corner loaded. They are rough, since
+the layout is, and nothing reads them back yet.
 
 ## Known weaknesses
 
