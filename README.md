@@ -71,8 +71,10 @@ These were found by the models, the bench work, the flow runs or by reading the 
   nets, and longer runs down to M2 on a few (11 nets on route4, 4 on route3). The cause is not traced yet.
 * The architecture lets each raw reset enter only its synchroniser, but in scan mode the core reset bypasses the
   synchroniser and reaches every flop. That bypass sets the shift-mode setup miss on `rst_n`.
-* The drc deck reports V7 enclosure breaks on the north edge and V6 spacing that may come from the grid's via
-  arrays (signoff1). Neither is traced yet.
+* The drc deck reports V7 enclosure breaks on the north edge (signoff1). On route4's database the top M8 strap
+  (y 158.96 to 160.56 um) ends exactly where the M7 straps end, so the top row of its V7 cuts has no M7 beyond it.
+  The grid script needs the M7 straps to run past that strap, or the strap to stop short of their ends. The deck's
+  V6 spacing breaks (29 in the sampled windows) may come from the grid's via arrays and are not traced yet.
 * A channel can pick a program while the pointer stream's queue is full. The program then waits in the channel's
   next-command register and holds back that channel's other commands until the queue has room.
 * Status events wait in one four-entry queue. By construction it holds at most two, but an overflow would drop
