@@ -243,6 +243,7 @@ module fcs_tb;
   int iss_ready_percent = 100;
   int ptr_ready_percent = 100;
   logic [15:0] credit_inject = '0;
+  logic [15:0] credit_until_ready = '0;
   logic [32:0] event_queue[$];
   int read_min = 20;
   int read_max = 60;
@@ -940,11 +941,14 @@ module fcs_tb;
       ftl_data <= ftl_data_next;
       iss_ready <= iss_ready_next && !suspend_hold;
       ptr_ready <= ptr_ready_next;
-      iss_credit <= iss_credit_next;
       sts_valid <= sts_valid_next;
       sts_data <= sts_data_next;
       sts_injected <= sts_injected_next;
       tick_us <= tick_next;
+
+      // add credit pulses that the block must ignore until ftl_ready rises
+      if (ftl_ready === 1'b1) credit_until_ready = '0;
+      iss_credit <= iss_credit_next | credit_until_ready;
     end
   end
 
@@ -2124,6 +2128,8 @@ module fcs_tb;
   task automatic test_reset_core();
     logic [63:0] payload;
     int start;
+    string first_order;
+    string second_order;
     configure(6, 4, 1, 2);
     tick_period = 200;
     program_min = 600;
@@ -2205,6 +2211,65 @@ module fcs_tb;
     configure(6, 4, 1, 2);
     fill_unit(12);
     wait_settled(drain_timeout(), "after the second reset");
+
+    // The pulses come before ftl_ready rises and while every credit is home, so the block ignores or drops
+    // them, and channel 7 must still stop at four commands.
+    note("phase: credit pulses on channel 7 until ftl_ready rises, then five reads to channel 7");
+    rst_n_next = 1'b0;
+    wait_cycles(10);
+    seq_hold[7] = 1'b1;
+    for (int die = 56; die < 61; die++) void'(send_read(die));
+    credit_until_ready[7] = 1'b1;
+    rst_n_next = 1'b1;
+    wait_intake(100, "reads to channel 7 after core reset");
+    wait_cycles(60);
+    expect_buffered(7, CREDITS, 1, "credit pulses before ftl_ready rose");
+    seq_hold[7] = 1'b0;
+    wait_reads(1000, "channel 7 after core reset");
+
+    note("phase: issue order after core resets that follow different traffic");
+    order_after_reset(3, first_order);
+    order_after_reset(12, second_order);
+    note($sformatf("channel order after the resets:%s, and%s", first_order, second_order));
+    if (first_order != second_order)
+      fail($sformatf("issue order after a core reset depends on the traffic before it:%s against%s",
+                     first_order, second_order));
+  endtask
+
+  // Issue the last command before an idle core reset on one channel, then send a read to each of
+  // channels 0 to 7 as the reset ends and return the channels in issue order. The reads arrive back
+  // to back, so the arbiter takes its first pick among several channels.
+  task automatic order_after_reset(int last_channel, output string order);
+    logic [63:0] payload;
+    iss_ready_percent = 100;
+    wait_settled(drain_timeout(), "traffic before the reset");
+    payload = send_read(last_channel * DIES_PER_CHANNEL + 3);
+    wait_issued(payload, 100, "last read before the reset");
+    wait_reads(400, "last read before the reset");
+    wait_cycles(40);
+
+    // reset while idle, with reads queued for the release
+    rst_n_next = 1'b0;
+    wait_cycles(10);
+    hold_all(1'b1);
+    log_command.delete();
+    log_cycle.delete();
+    log_enable = 1'b1;
+    for (int channel = 0; channel < 8; channel++) void'(send_read(channel * DIES_PER_CHANNEL + 1));
+    rst_n_next = 1'b1;
+    wait_intake(100, "reads after the reset");
+    wait_cycles(40);
+    log_enable = 1'b0;
+
+    // record the channel order
+    order = "";
+    foreach (log_command[index]) order = {order, $sformatf(" %0d", int'(log_command[index][92:86]) / DIES_PER_CHANNEL)};
+    if (log_command.size() != 8)
+      fail($sformatf("%0d commands issued for 8 reads after the reset", log_command.size()));
+    log_command.delete();
+    log_cycle.delete();
+    hold_all(1'b0);
+    wait_reads(1000, "reads after the reset");
   endtask
 
   // Run reset_cfg

@@ -11,7 +11,8 @@ of 8 dies each. It is one flat block in ASAP7 at 850 MHz (1.176 ns), with eleven
 
 The design is **not signed off**. The RTL is frozen at commit 55b1483. The layout figures below come from route4 and
 from the whole sign-off run on it (signoff1, `signoff run signoff/fcs.toml --record`, both modes, with the flow of
-commit 220d76f), recorded under [runs/](runs/) and in `runs/signoff.csv`. route4 is the synthesis with RTL register
+commit 220d76f), recorded under [runs/](runs/) and in `runs/signoff.csv`. The bench gained two reset checks after signoff1, and
+bench, coverage, gatesim and mutants were run again on it (mutants2, `signoff run --only`, commit named in runs/). route4 is the synthesis with RTL register
 names, taken through the tree, the global route with two repair rounds and one iteration of the detailed router.
 
 | Target | Specification | Measured | Run |
@@ -29,9 +30,9 @@ names, taken through the tree, the global route with two repair rounds and one i
 | Idle power | at most 15% of full load | 10.01% on route4's routed netlist with extracted parasitics, in the quiet window of the idle run (10.23% on route3) | route4, power3 |
 | Static IR drop | at most 2% per rail | nominal bump offset: 1.73% (12.1 mV on VDD), sign-off ir; shifted offset: 1.54% (10.80 mV on VSS), IR script | signoff1, route4 |
 | Manufacturability rule check | zero of each kind | 89 trunk segments off M6/M7; 0 unpadded pin-dense cells; 159 shapes on reserved M7 tracks | route4 |
-| Bench | 12 runs pass | 12 of 12 pass; gate-level on route4's netlist passes (sign-off gatesim) | signoff1 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.75% of branches (400 of 401) | signoff1 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 (90%) and 20 of 20 caught; survivors 19, 32 and 34 | signoff1 |
+| Bench | 12 runs pass | 12 of 12 pass; gate-level on route4's netlist passes (sign-off gatesim) | signoff1, mutants2 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.75% of branches (400 of 401) | signoff1, mutants2 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%) and 20 of 20 caught; survivor 32 changes nothing reachable at the ports | mutants2 |
 
 ## Closed and open
 
