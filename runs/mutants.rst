@@ -24,7 +24,7 @@ reset timing at both reset synchronisers. From the second run::
 
 The three survivors of that run were read in the RTL. Two of them then got
 checks in the ``reset_core`` run, and a third run (``signoff run --only
-design,bench,coverage,mutants,gatesim``, mutants2) catches them::
+design,bench,coverage,mutants,gatesim`` on commit 1f6475e, mutants2) catches them::
 
   pass: 96.667 % (at least 85), 29 of 30 caught (3 others proved equivalent, 2 set aside)
   pass: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)

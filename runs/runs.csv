@@ -25,3 +25,4 @@ grt5,synthesis with RTL names: tree; leaf trim; global route with two repair rou
 route4,detailed route of grt5 on 14 threads (one iteration); finish and GDS,finish and GDS,-5.0,-11.9,5.4,0,20675,,
 signoff1,whole signoff run on route4 (both modes; recorded),signoff,-123.2 (shift),,0.4,,13232 router markers,10668,
 views1,hand-off views of route4 (make views),views,,,,,,,
+mutants2,bench with reset checks: design bench coverage gatesim mutants (signoff --only) on commit 1f6475e,bench,,,,,,,

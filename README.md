@@ -12,7 +12,7 @@ of 8 dies each. It is one flat block in ASAP7 at 850 MHz (1.176 ns), with eleven
 The design is **not signed off**. The RTL is frozen at commit 55b1483. The layout figures below come from route4 and
 from the whole sign-off run on it (signoff1, `signoff run signoff/fcs.toml --record`, both modes, with the flow of
 commit 220d76f), recorded under [runs/](runs/) and in `runs/signoff.csv`. The bench gained two reset checks after signoff1, and
-bench, coverage, gatesim and mutants were run again on it (mutants2, `signoff run --only`, commit named in runs/). route4 is the synthesis with RTL register
+bench, coverage, gatesim and mutants were run again on it (mutants2, `signoff run --only` on commit 1f6475e). route4 is the synthesis with RTL register
 names, taken through the tree, the global route with two repair rounds and one iteration of the detailed router.
 
 | Target | Specification | Measured | Run |
