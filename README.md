@@ -13,7 +13,10 @@ The design is **not signed off**. The RTL is frozen at commit 55b1483. The layou
 from the whole sign-off run on it (signoff1, `signoff run signoff/fcs.toml --record`, both modes, with the flow of
 commit 220d76f), recorded under [runs/](runs/) and in `runs/signoff.csv`. The bench gained two reset checks after signoff1, and
 bench, coverage, gatesim and mutants were run again on it (mutants2, `signoff run --only` on commit 1f6475e). route4 is the synthesis with RTL register
-names, taken through the tree, the global route with two repair rounds and one iteration of the detailed router.
+names, taken through the tree, the global route with two repair rounds and one iteration of the detailed router
+(`make final bumps BUILD=build/fcs2 FINISH_FROM=5_2_route.odb ROUTE_THREADS=14 ROUTE_ITERATIONS=0`). A plain
+`make signoff` runs the router to its default end (64 iterations) and the timing ECO stage, so it takes longer and
+does not give route4's figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
