@@ -89,10 +89,12 @@ bumps: finish
 	  > $(FCS_BUILD)/fcs.bumps.toml'
 	@cmp -s $(FCS_BUILD)/fcs.bumps.toml signoff/fcs.bumps.toml || cp $(FCS_BUILD)/fcs.bumps.toml signoff/fcs.bumps.toml
 
-# Sign-off: the flow from a clean tree, signoff's run, then the own checks
-# Every check runs, and the target fails if any of them failed
+# Sign-off: the flow from a clean tree, then signoff's run beside the own checks
+# Every check runs, and the target fails if any of them failed. Run one after
+# the other, the two took 46 and over 60 minutes on route7; side by side, the
+# sign-off run's jobs and the own checks' builds share the cores.
 signoff: final bumps
-	status=0; $(MAKE) signoff-run || status=1; $(MAKE) -k own-checks || status=1; exit $$status
+	$(MAKE) -k -j 3 --output-sync=target signoff-run own-checks
 
 signoff-run:
 	signoff run signoff/fcs.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
