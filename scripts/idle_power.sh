@@ -78,7 +78,8 @@ python3 scripts/asap7_cell_models.py --verilator "$work/asap7_cells.v" || fail "
 # Build the netlist under the bench
 echo "$name: building the gate-level bench with Verilator"
 if ! verilator --binary --timing --trace --trace-underscore -Wno-fatal -Wno-lint -Wno-style \
-    --x-assign unique --x-initial unique --build-jobs 4 --output-split 20000 --output-split-cfuncs 2000 "${timescale[@]}" \
+    --x-assign unique --x-initial unique --build-jobs 4 --output-split 20000 --output-split-cfuncs 2000 \
+    -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0 "${timescale[@]}" \
     --top-module power_harness -Mdir "$work/obj" -o power_sim \
     "$netlist" "${models[@]}" "$work/asap7_cells.v" "${bench[@]}" tb/power_harness.sv \
     > "$work/build.log" 2>&1; then
