@@ -508,3 +508,209 @@ proc clone_gates {block top size} {
   }
   puts "\[fcs\] split $split leaf gates of more than $size registers, $clones clones"
 }
+
+# Trunk repeaters apart from their drivers
+# The global router gives trunk nets the clock range M6-M7, but route7 left
+# trunk wires on M1 to M5 wherever a repeater on a trunk net sat within a few
+# um of its driver: the tree builder's level-balancing delay chains, each
+# buffer 2 to 3 um from the last, which the detailed router joined beside the
+# cells on M1 to M3; and the ungated branch's first delay buffer 2 um from
+# clkbuf_leaf_0_clk, with which the global router routed that whole net on M2
+# to M5 (moved 12 um away in a trial on grt7's database, the net got M6-M7
+# guides). Walking down from clk, each repeater on a trunk net that is nearer
+# its driver than spread_um moves to spread_um from it along x, to the side
+# nearer its own place, so that a chain zigzags between two columns. A side
+# within edge_um of the core's west or east edge is taken only if the other
+# is off the core: the first trial moved that ungated buffer to 9 um from the
+# west edge, where the pins' M4/M6 escapes crowd the upper layers, and both
+# routers joined it to its driver on M2 to M4 again (route8).
+proc spread_trunk {block gates spread_um {edge_um 20.0}} {
+  set dbu [$block getDbUnitsPerMicron]
+  set spread [expr {int(round($spread_um * $dbu))}]
+  set edge [expr {int(round($edge_um * $dbu))}]
+  set core [$block getCoreArea]
+  set trunk [trunk_nets $block $gates]
+  set port_net [[$block findBTerm clk] getNet]
+  set queue [list $port_net]
+  set moved 0
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set out [output_net $inst]
+      # The tree builder's dummy loads drive nothing and stay put
+      if {![is_repeater [$inst getMaster]] || $out eq "NULL"} {
+        continue
+      }
+      if {$driver ne "NULL"} {
+        lassign [$driver getLocation] driver_x driver_y
+        lassign [$inst getLocation] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) < $spread} {
+          set width [[$inst getMaster] getWidth]
+          set options {}
+          foreach candidate [list [expr {$driver_x + $spread}] [expr {$driver_x - $spread}]] {
+            if {$candidate >= [$core xMin] && $candidate + $width <= [$core xMax]} {
+              set cost [expr {abs($candidate - $x)}]
+              if {$candidate < [$core xMin] + $edge || $candidate + $width > [$core xMax] - $edge} {
+                incr cost [expr {[$core dx]}]
+              }
+              lappend options [list $cost $candidate]
+            }
+          }
+          if {[llength $options] > 0} {
+            set new_x [lindex [lsort -integer -index 0 $options] 0 1]
+            $inst setLocation $new_x $y
+            $inst setPlacementStatus PLACED
+            incr moved
+          }
+        }
+      }
+      if {[lsearch -exact $trunk [$out getName]] >= 0} {
+        lappend queue $out
+      }
+    }
+  }
+  puts "\[fcs\] trunk: $moved repeaters moved $spread_um um from their drivers"
+  return $moved
+}
+
+# Trunk guides onto M6/M7
+# The global router does not hold the trunk's clock range in every case: on
+# grt7's database clknet_leaf_0_clk ran on M2 to M5 and got no M6/M7 guide,
+# and in a trial with the trunk repeaters spread it ran on M4/M5 in the very
+# shape that the unspread route had laid on M6/M7. Each trunk guide on M2 to
+# M5 that is longer than one gcell, or lies farther than reach_um from every
+# pin of its net, moves to the trunk layer of its direction (M6 or M7); each
+# pin's via-stack gcell gets a guide on every layer from M2 to M7, so the
+# stacks meet the moved guides. Returns the number of guides moved.
+proc trunk_guide_is_route {guide pins reach} {
+  set box [$guide getBox]
+  set level [[$guide getLayer] getRoutingLevel]
+  if {$level >= 6 || $level < 2} {
+    return 0
+  }
+  if {max([$box dx], [$box dy]) > min([$box dx], [$box dy]) * 3 / 2} {
+    return 1
+  }
+  foreach pin $pins {
+    if {[$box xMin] <= [$pin xMax] + $reach && [$box xMax] >= [$pin xMin] - $reach &&
+        [$box yMin] <= [$pin yMax] + $reach && [$box yMax] >= [$pin yMin] - $reach} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc net_pin_boxes {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [$iterm getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      lappend pins [$bpin getBBox]
+    }
+  }
+  return $pins
+}
+
+proc trunk_guides_up {block gates reach_um} {
+  set tech [[ord::get_db] getTech]
+  set reach [expr {int(round($reach_um * [$block getDbUnitsPerMicron]))}]
+  set top [dict create]
+  foreach name {M6 M7} {
+    set layer [$tech findLayer $name]
+    dict set top [$layer getDirection] $layer
+  }
+  set levels {}
+  foreach name {M2 M3 M4 M5 M6 M7} {
+    lappend levels [$tech findLayer $name]
+  }
+  set moved 0
+  set nets 0
+  foreach name [trunk_nets $block $gates] {
+    set net [$block findNet $name]
+    set pins [net_pin_boxes $net]
+    set entries {}
+    set stacks {}
+    set drop 0
+    foreach guide [$net getGuides] {
+      set layer [$guide getLayer]
+      set box [$guide getBox]
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[trunk_guide_is_route $guide $pins $reach]} {
+        set up [dict get $top [$layer getDirection]]
+        lappend entries [list $up $rect $up]
+        incr drop
+      } else {
+        lappend entries [list $layer $rect [$guide getViaLayer]]
+        if {[$layer getRoutingLevel] < 6 && [$layer getRoutingLevel] >= 1} {
+          lappend stacks $rect
+        }
+      }
+    }
+    if {$drop == 0} {
+      continue
+    }
+    foreach rect [lsort -unique $stacks] {
+      for {set index 0} {$index < [llength $levels]} {incr index} {
+        set layer [lindex $levels $index]
+        set via [lindex $levels [expr {min($index + 1, [llength $levels] - 1)}]]
+        lappend entries [list $layer $rect $via]
+      }
+    }
+    $net clearGuides
+    set made [dict create]
+    foreach entry $entries {
+      lassign $entry layer rect via
+      set key "[$layer getName] $rect"
+      if {[dict exists $made $key]} {
+        continue
+      }
+      dict set made $key 1
+      set box [odb::Rect]
+      $box init {*}$rect
+      odb::dbGuide_create $net $layer $via $box 0
+    }
+    incr moved $drop
+    incr nets
+  }
+  puts "\[fcs\] trunk guides: $moved guides on M2 to M5 moved to M6/M7 on $nets nets"
+  return $moved
+}
+
+# Trunk guides off M6/M7
+# Counts the trunk guides on M2 to M5 that trunk_guides_up would move: those
+# are wires that the detailed router would lay off the trunk layers.
+proc report_trunk_guides {block gates reach_um} {
+  set reach [expr {int(round($reach_um * [$block getDbUnitsPerMicron]))}]
+  set total 0
+  set nets 0
+  foreach name [trunk_nets $block $gates] {
+    set net [$block findNet $name]
+    set pins [net_pin_boxes $net]
+    set stray 0
+    foreach guide [$net getGuides] {
+      if {[trunk_guide_is_route $guide $pins $reach]} {
+        incr stray
+      }
+    }
+    if {$stray > 0} {
+      puts "\[fcs\] trunk guides: $name has $stray route guides on M2 to M5"
+      incr total $stray
+      incr nets
+    }
+  }
+  puts "\[fcs\] trunk guides: $total route guides on M2 to M5, on $nets nets"
+  return $total
+}

@@ -5,8 +5,12 @@ set input_db 4_1_skew.odb
 set ::clock_tree_built 1
 source [file dirname [info script]]/load.tcl
 source $flow_dir/route_settings.tcl
+source $flow_dir/clock_tools.tcl
 set reports $build/reports
 file mkdir $reports
+set block [ord::get_db_block]
+set gates [top_gates $block]
+
 
 # Take the tree's non-default rules off
 # The tree builder gives 1,856 clock nets one of several hundred double-spacing
@@ -29,6 +33,8 @@ puts "\[fcs\] non-default rule taken off $ndr_nets nets"
 global_route -congestion_iterations 30 -congestion_report_file $reports/grt_congestion.rpt -verbose \
   -allow_congestion
 estimate_parasitics -global_routing
+report_trunk_guides $block $gates $trunk_guide_reach
+trunk_guides_up $block $gates $trunk_guide_reach
 set setup_wns [sta::worst_slack -max -scene ss]
 set hold_wns [expr {min([sta::worst_slack -min -scene ss], [sta::worst_slack -min -scene ff])}]
 puts "\[fcs\] global route: setup wns ss [format %.1f $setup_wns] ps,\
@@ -62,6 +68,9 @@ for {set round 1} {$round <= 2} {incr round} {
   global_route -congestion_iterations 30 -congestion_report_file $reports/grt_congestion_$round.rpt \
     -allow_congestion
   estimate_parasitics -global_routing
+  # Trunk guides onto M6/M7 (see trunk_guides_up)
+  report_trunk_guides $block $gates $trunk_guide_reach
+  trunk_guides_up $block $gates $trunk_guide_reach
   puts "\[fcs\] repair round $round: setup wns ss [format %.1f [sta::worst_slack -max -scene ss]] ps,\
     tns [format %.1f [sta::total_negative_slack -max -scene ss]] ps,\
     hold wns ss [format %.1f [sta::worst_slack -min -scene ss]] ps, ff [format %.1f [sta::worst_slack -min -scene ff]] ps"

@@ -5,6 +5,13 @@
 # which after the tree are the trunk from clk to the top-level gates and the
 # upper levels of each branch. Leaf nets keep the signal range.
 set_routing_layers -signal M2-M7 -clock M6-M7
+# Trunk repeaters stand this far (um) from their drivers, and at least the
+# edge distance (um) from the core's west and east edges; trunk guides on M2
+# to M5 longer than one gcell or farther than the reach (um) from every pin
+# move to M6/M7 (spread_trunk and trunk_guides_up in clock_tools.tcl)
+set trunk_spread 10.0
+set trunk_edge 20.0
+set trunk_guide_reach 2.0
 
 # Track reserve for the detailed router
 # At 0.5 on M2-M3 and 0.4 above, the global router overflowed and spent over

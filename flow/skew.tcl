@@ -18,6 +18,11 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
+# Trunk repeaters apart from their drivers (see spread_trunk), ahead of the
+# trim, which then measures the latencies that they give
+spread_trunk $block [top_gates $block] $trunk_spread $trunk_edge
+detailed_placement
+
 # Route globally for the clock wires' parasitics
 # Placement estimates put the latest and earliest leaves in different places
 # at 19 and at 51 ohm/um, so the leaves are measured on global routes. The
