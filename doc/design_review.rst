@@ -248,18 +248,25 @@ case as found there, the fix and the run that judged it.
    * - C4
      - The rule check found 89 trunk segments off M6/M7 on 11 trunk nets and 159 shapes on reserved M7 tracks.
      - serious
-     - Not designed in. The detailed router has no layer range of its own for a net, and fixed wires stall it.
-     - Open. On grt6's database the global router's guides of the trunk nets already include M4 and M5 beyond the
-       pins' via stacks (``clknet_leaf_0_clk`` has 12 M4 and 4 M5 guides and none on M6/M7), so the layer range is
-       lost before the detailed router starts. On route6 120 of the 135 off-layer trunk shapes lie inside
-       guides of their layer, and 168 shapes sit on reserved M7 tracks. On route7, the finished route, the rule
-       check finds 100 trunk segments off M6/M7, 0 unpadded cells and 0 shapes on reserved tracks, and the views'
-       abstract leaves all 791 reserved tracks open (views4). grt7's guides of ``clknet_leaf_0_clk`` again lie on
-       M2 to M5 only, while the trunk nets that drive only clock gates get M6/M7 guides, so the layer range is
-       given per net by the global router and not kept for that net; why was not traced. Of the 100 segments, 48
-       lie on the 8 short nets between neighbouring delay buffers of the branch balance, which the routers join
-       on M1 to M3 beside the cells, 36 on ``clknet_leaf_0_clk`` and 6 on two other nets. Open for the trunk,
-       listed in ``signoff/pending``.
+     - The skew stage moves each trunk repeater nearer than 10 um to its driver to 10 um from it, at least 20 um
+       from the core's west and east edges, ahead of the trim; the global route moves every trunk guide on M2 to
+       M5 that is longer than one gcell or away from the pins to M6 or M7 and completes the pins' via stacks.
+       The detailed router has no layer range of its own for a net.
+     - Open. On route7, the finished route, the rule check finds 100 trunk segments off M6/M7, 0 unpadded cells
+       and 0 shapes on reserved tracks, and the views' abstract leaves all 791 reserved tracks open (views4). Of
+       the 100, 48 lay on the tree builder's level-balancing delay chains, whose buffers stand 1.3 to 5 um apart
+       and which the detailed router joined beside the cells on M1 to M3; 36 on ``clknet_leaf_0_clk``, which the
+       global router routed on M2 to M5 with the ungated branch's first buffer 2 um from the driver (moved 12 um
+       away in a trial global route, the net got M6/M7 guides); 6 were the router's jogs. route8 (the spread
+       and the guide move, from the release run's tree to the detailed route): 31 segments, none on the delay
+       chains, 21 on ``clknet_leaf_0_clk``, whose buffer the spread had put 9 um from the west edge and the
+       router joined along the row on M2 to M4 outside its M6 guides, and 10 on two nets where the router jogs
+       between M6 tracks through M5 or M4; skew 53.3 ps and setup +12.7 ps at SS on the extracted routes.
+       route9 (with the edge distance, to the global route): the first route and the kept second repair round
+       gave every trunk net its guides on M6/M7 with none to move; the first round had 5 to move on
+       ``delaynet_147_clk``. Its detailed route was not run in this session. The router's jogs are
+       not addressed. The release run (release 1.1) was built without this change. Open for the trunk, listed
+       in ``signoff/pending``.
    * - C5
      - 21 pins were over the 0.32 ns slew limit at SS, worst 0.366 ns.
      - moderate

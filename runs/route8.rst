@@ -8,9 +8,9 @@ tree's flow, run by hand in a build folder of their own (``FCS_BUILD``
 pointed at it; skew and global route on 8 threads, the router on 12), then
 extraction and the threshold-voltage swap stage. The flow files are those
 of commit 2f48b3f without its edge distance, which was added after this run.
-The ECO, finish and sign-off were not run on this layout. The sign-off
-run of the clean ``make signoff`` (release 1.1) shared the machine with it,
-so the times are longer than alone.
+The ECO, finish and sign-off were not run on this layout. The clean
+``make signoff`` of the release run shared the machine with it, so the
+times are longer than alone.
 
 Diagnosis on route7's databases
 -------------------------------
