@@ -43,4 +43,4 @@ views4,hand-off views of route7 and their read-back,views,,,,,,,,"views about 16
 signoff3,"signoff run on route7 inside make signoff (both modes): SIGNOFF FAIL; routing drc lvs slack electrical record fail only on stale pending rows; constrained fails on cfg_rst_n",signoff,+14.0 (func SS),0.0,+3.1 (func FF),,0 shorts; 0 judged drc markers; 0 router violations,10394.8,78997,46 min (8 jobs)
 signoff4,"signoff run on route7 after the shift waiver fix and the pending update: SIGNOFF PASS (28 passed); own rule check fails (100 trunk segments)",signoff,+14.0 (func SS),0.0,+3.1 (func FF),,0 shorts; 0 judged drc markers; 0 router violations,10394.8,78997,54 min (6 jobs)
 route8,"trunk trial (C4): trunk repeaters spread 10 um, trunk guides moved to M6/M7; skew to detailed route on the release tree; rule check 31 trunk segments",detailed route,+12.7 (extracted; before swap),0.0,+5.0 (FF),0,0,,,"skew 1163 s, global route 3185 s (8 threads), detailed route 3315 s (12 threads), beside the clean run"
-route9,"trunk trial (C4) with the 20 um edge distance: skew and global route on the release tree; every trunk guide on M6/M7 in the kept round",global route,-7.9,-24.8,+14.4 (FF),0,,,,"skew 1157 s, global route about 3,000 s (8 threads, at low priority beside the release run)"
+route9,"trunk trial (C4) with the 20 um edge distance: skew and global route on the release tree; every trunk guide on M6/M7 in the kept round",global route,-7.9,-24.8,+14.4 (FF),0,,,,"skew 1157 s, global route 2,820 s (8 threads, at low priority beside the release run); 0 overflow"
