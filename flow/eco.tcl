@@ -116,6 +116,35 @@ foreach net [$block getNets] {
 puts "\[fcs\] $touched nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 set_thread_count 8
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+# The router can stop with DRT-1231 on a pin of a net that the ECO did not
+# touch, when a new or moved cell beside it takes the pin's access points
+# (the release run's ECO, at the end of its second iteration). That net's
+# wires are stripped as well and the route runs again, up to three times.
+# The error's text names the pin only in the log, so the router's output is
+# kept as it is printed.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+    error $message
+  }
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "$message (no instance for $pin_name)"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  if {$net eq "NULL"} {
+    error "$message (no net on $pin_name)"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "\[fcs\] DRT-1231 on $pin_name: wires of [$net getName] stripped, route attempt [expr {$attempt + 1}]"
+}
 global_connect
 write_db $build/5_4_eco.odb
