@@ -9,24 +9,28 @@ of 8 dies each. It is one flat block in ASAP7 at 850 MHz (1.176 ns), with eleven
 
 ## Status
 
-The RTL is frozen at commit 55b1483. The layout is route7, the first layout of the frozen design that the
-detailed router finished with zero violations. It was built by `make signoff` on commit 0597cd0's flow in the
-build folder of the release run: the stages from synthesis to the skew trim were up to date and were reused from
-the release run (their inputs had not changed), and the global route, the detailed route, both ECO stages, the
-finish, the GDS and the bump file ran anew. It is not a run from an empty build folder, and the five-hour bound
-for one has not been tried.
+The RTL is frozen at commit 55b1483. The layout in the table is route7, the first layout of the frozen design that
+the detailed router finished with zero violations. It was built by `make signoff` on commit 0597cd0's flow in the
+build folder of release 1.0's run: the stages from synthesis to the skew trim were reused from that run (their inputs
+had not changed), and the global route, the detailed route, both ECO stages, the finish, the GDS and the bump file
+ran anew.
 
 Sign-off's verdict on route7, from signoff4 (`signoff run signoff/fcs.toml --record`, on commit fbab2ad):
 
     SIGNOFF PASS fcs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 **The design is still not signed off as a whole**: the project's own rule check fails on route7 with 100 clock
-trunk segments off M6/M7, and the layout was not built by one `make signoff` from an empty build folder. The
-first sign-off run of that `make signoff` (signoff3) failed: routing, drc, lvs, slack, electrical and record only
-on `signoff/pending` rows left from route6 ("nothing fails under the pending row: remove the row"), and
-constrained on a real fault, since the shift-mode hold waiver then covered every hold path of `cfg_rst_n`. The
-waiver now covers only the two synchronisers' first stages and the stale rows are gone; signoff4 is that fix's
-run on the same layout.
+trunk segments off M6/M7, and no layout has yet been built by one unbroken `make signoff` from an empty build
+folder. The release run for release 1.1 (`runs/release-1.1.rst`) began as `make signoff` in an empty build folder
+on commit 5ab3fdb. It reached the threshold-voltage swap in 3 hours 46 minutes and stopped in the cell ECO at
+4 hours 20 minutes on a router error (DRT-1231, a pin without access point on a net that the ECO had not touched).
+The ECO now strips that net too and routes again, and the same build was resumed from the ECO on commit a56eadb
+(branch `release-1.1`); its result is in the release record.
+
+The main line has moved on since 5ab3fdb with a change for the clock trunk that the release run does not have
+(design review C4): the trunk repeaters stand 10 um from their drivers and the trunk's global-route guides are moved
+to M6/M7. Its trial route from the release tree, route8, took the rule check from 100 to 31 trunk segments; route9,
+with the final form of the change, was taken to the global route only.
 
 The figures below come from signoff4 and signoff3 (the same layout; they differ only in the exception count),
 unless the table names another run. Records are under [runs/](runs/) (`runs/route7.rst`, `runs/signoff3.rst`,
@@ -59,7 +63,7 @@ synthesis to GDS with a finished route, the hand-off views with their read-back 
 corners, coverage, macros, rtl, bench, power, routing, ir, gatesim, constrained, exceptions, clocks, sdc, drc,
 mutants and goals pass). `signoff run --release` has not been run on route7.
 
-Changed for closure since the release run, each judged by route7, signoff3 and signoff4:
+Changed for closure since release 1.0's run, each judged by route7, signoff3 and signoff4:
 
 * The global route takes the clock tree's non-default rules off. They cost the detailed router about three
   times its work: its first iteration took 62 minutes and 11.9 CPU hours with them and 18.6 minutes and 3.3 CPU
@@ -77,17 +81,28 @@ Changed for closure since the release run, each judged by route7, signoff3 and s
   `scan_en` high those scan flops capture their scan input; the scan-shift check toggles both raw resets through
   the shift to back this.
 
+Changed on the main line after the release run's commit, judged by route8 and route9 only:
+
+* The skew stage moves each clock trunk repeater nearer than 10 um to its driver to 10 um from it (at least 20 um
+  from the core's west and east edges), ahead of the trim, and the global route moves each trunk guide on M2 to
+  M5 that is longer than one gcell or away from the pins to M6/M7. route8: 31 trunk segments off M6/M7 against
+  100, none on the delay chains; clock skew 53.3 ps and setup +12.7 ps at SS on the extracted routes before any
+  swap.
+* The cell ECO strips the net of a pin that the router reports without access point (DRT-1231) and routes again.
+* `make signoff` runs the sign-off run beside the own checks, and the idle-power check compiles its gate-level bench
+  without C++ optimisation: 14 minutes for the whole check on route7's netlist, against about 73, with the same
+  figure (10.34%).
+
 Open:
 
-* The rule check's clock trunk: 100 segments off M6/M7 (listed in `signoff/pending`). 48 lie on the short nets
-  between neighbouring delay buffers of the branch balance, which the routers join beside the cells on M1 to M3;
-  36 on `clknet_leaf_0_clk`, which the global router routes on M2 to M5 only; 6 on two other nets.
-* One `make signoff` from an empty build folder within five hours has not been run. The stage times of this run
-  add up to 4 hours 33 minutes from synthesis to GDS (the stages up to the skew trim timed in the release run,
-  `runs/release-1.0.rst`; the rest in `runs/route7.rst`), and the sign-off run adds about 46 minutes on 8 jobs, so
-  the bound would be missed by about 20 minutes. The longest stages are the tree (78 minutes, mostly setup repair
-  at cloned clock-gate enables), the global route (50), the detailed route (46) and the cell ECO (39, nearly all
-  of it the router re-checking the whole block for four changed nets).
+* The rule check's clock trunk (listed in `signoff/pending`): 100 segments off M6/M7 on route7. With the trunk
+  change, route8 left 31: 21 on `clknet_leaf_0_clk`, whose ungated buffer the spread had put beside the west edge
+  (now kept 20 um away; route9 has every trunk guide on M6/M7 but was not routed in detail), and 10 on two nets
+  where the detailed router jogs between M6 tracks through M5 or M4, which the change does not address.
+* One unbroken `make signoff` from an empty build folder: the release run stopped in the cell ECO and was resumed
+  (above). Its stage times to the swap stage add up to 3 hours 46 minutes, with the global route slowed by a trial
+  run beside it (3,860 s against 2,996 s alone); with the cell ECO (about 39 minutes on route7) and the finish,
+  the GDS comes at about 4 hours 30 minutes, within the five-hour bound.
 * The Liberty views' read-back fails at every corner: up to 42.6 ps optimistic at clocked inputs at SS, since
   the view generator leaves the derates out (views4).
 
@@ -112,9 +127,13 @@ These were found by the models, the bench work, the flow runs or by reading the 
 * The global route's repair rounds each route the whole block again; the stage keeps the best round by worst
   slack, which can keep a round with more total negative slack (grt7 kept round 1 at -16.3 ps and -172 ps
   against round 2's -18.2 ps and -121 ps).
-* The global router gives the clock trunk guides on M4 and M5 beyond the pins' via stacks, and some trunk nets
-  have no guide on M6 or M7 at all (grt6, grt7). The detailed router then leaves trunk segments off M6/M7 (100 on
-  route7).
+* The global router does not hold the clock trunk's layer range for every trunk net: `clknet_leaf_0_clk` got
+  guides on M2 to M5 only in grt6 and grt7 and on M4/M5 in a trial with the repeaters spread (route8); the global
+  route stage now moves such guides to M6/M7. The detailed router follows guides loosely: it joined buffers 2 to 5
+  um apart on M1 to M3 (route7) and a buffer 10 um from its driver along the row on M2 to M4 (route8) outside
+  their M6 guides, and it jogs between M6 tracks through M5 (route7, route8).
+* The cell ECO's router can stop with DRT-1231 on an untouched net (release run); the ECO then strips that net and
+  routes again, which costs another whole-block route.
 * The tree stage spends about 45 of its 78 minutes repairing setup at the enables of cloned clock gates, whose
   clock comes about 200 ps ahead of the registers that drive them (place6).
 * The architecture lets each raw reset enter only its synchroniser, but in scan mode the resets bypass their
@@ -135,8 +154,9 @@ These were found by the models, the bench work, the flow runs or by reading the 
 * The channel pick model checks two and one suspends per program, not four (the die protocol model checks four).
 * The store row's extra M8 is a halved M8 pitch over the whole block, because the grid generator drew only one of
   two M8 stripe sets in one grid.
-* The idle-power script builds the gate-level bench in Verilator, which takes about 30 minutes, and Verilator needs
-  the project's own non-blocking flop models, since the kit's UDP tables lose a stage there.
+* The idle-power script builds the gate-level bench in Verilator without C++ optimisation (6 minutes; 67 minutes
+  optimised), and Verilator needs the project's own non-blocking flop models, since the kit's UDP tables lose a
+  stage there.
 
 ## Documents
 
@@ -163,7 +183,7 @@ Verilator and Icarus Verilog as installed on the machine, and the ASAP7 kit and 
 | `make place` | Synthesis, floorplan, power grid, placement and timing repair, into build/fcs |
 | `make report-place` | Placement report and picture, cells coloured by RTL unit (`reports/place.png`) |
 | `make image-congestion` | Congestion map of the global route (`reports/congestion.png`) |
-| `make signoff` | Everything from a clean checkout to GDS, then `signoff run --record` (its main figures go to `runs/signoff.csv`, to be committed) and the project's own checks |
+| `make signoff` | Everything from a clean checkout to GDS, then `signoff run --record` (its main figures go to `runs/signoff.csv`, to be committed) beside the project's own checks |
 | `make final FINISH_FROM=5_2_route.odb` | Fill, extraction and GDS from the routed database without the ECO stages (`5_3_vt.odb`: after the swap only) |
 | `make views` | Hand-off views: GDS, abstract LEF, Liberty per corner, netlist, SPEF, SDC, pin order, rule-check report |
 | `make views-only BUILD=...` and `make views-readback BUILD=...` | The views of a build's final database, and their read-back in OpenROAD, OpenSTA and KLayout |
