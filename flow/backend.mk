@@ -113,7 +113,8 @@ slvt-share:
 idle-power:
 	scripts/idle_power.sh $(FCS_BUILD)/6_final.v $(FCS_BUILD)/6_final.odb --spef $(FCS_BUILD)/6_final.spef
 
-ir-offset:
+# The shifted-offset IR check reads the idle-power check's workload activity
+ir-offset: idle-power
 	scripts/ir_offset.tcl $(FCS_BUILD)/6_final.odb -spef $(FCS_BUILD)/6_final.spef
 
 scan-shift:
