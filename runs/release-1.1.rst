@@ -66,4 +66,100 @@ build folder: every stage up to ``eco_vt`` was up to date and was reused,
 and the run went on from the cell ECO. So the release run is not one
 unbroken ``make signoff``.
 
-The second attempt was still running when this record was written.
+Second attempt: results
+-----------------------
+
+The ECO's router stopped again with DRT-1231 on the same pin; the stage
+stripped ``g_channel[15].u_channel.age_next[37]`` and routed again, and the
+second attempt finished::
+
+  [fcs] DRT-1231 on g_channel\[15\].u_channel.entry_age\[5\]\[1\]$_DFFE_PP_/D: wires of g_channel\[15\].u_channel.age_next\[37\] stripped, route attempt 2
+  [fcs] eco done in 5506 s
+  [fcs] finish done in 318 s
+  [fcs] gds done in 28 s
+  [fcs] image_final done in 30 s
+  [fcs] bumps done in 16 s
+
+With the first attempt's stages, the GDS took 3 h 46 min (to the swap
+stage) + 92 min (ECO, two routes) + 6 min = about 5 hours 24 minutes of
+stage time, over the five-hour bound; the first attempt's failed ECO (35
+minutes) and the restart come on top in wall time. Without the DRT-1231
+retry (one ECO route, about 39 minutes as on route7) and the trial runs
+beside it, the sum would be about 4 hours 35 minutes.
+
+Sign-off (``signoff run signoff/fcs.toml --out build/signoff/fcs-full -j 8
+--record``, inside ``make signoff``, beside the own checks)::
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   lock         there is no ../shared/lock, so nothing was compared
+  PASS  design       14 of 14 items passed, 94 s
+  PASS  size         2 of 2 items passed, 95 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  structure    7 of 7 items passed, 149 s
+  PASS  crossings    6 of 6 items passed, 299 s
+  PASS  placement    4 of 4 items passed, 499 s
+  PASS  equiv        6 of 6 items passed, 502 s
+  PASS  grid         7 of 7 items passed, 779 s
+  PASS  bench        16 of 16 items passed, 780 s
+  PASS  coverage     3 of 3 items passed, 791 s
+  PASS  lvs          7 of 7 items passed, 801 s
+  PASS  electrical   13 of 13 items passed, 848 s
+  PASS  parasitics   3 of 3 items passed, 848 s
+  PASS  slack        36 of 36 items passed, 849 s
+  PASS  corners      11 of 11 items passed, 849 s
+  PASS  macros       11 of 11 items passed, 1232 s
+  PASS  power        4 of 4 items passed, 1752 s
+  PASS  gatesim      24 of 24 items passed, 2033 s
+  PASS  ir           2 of 2 items passed, 2115 s
+  PASS  rtl          6 of 6 items passed, 2256 s
+  PASS  drc          3 of 3 items passed, 2303 s
+  PASS  routing      6 of 6 items passed, 2349 s
+  PASS  clocks       16 of 16 items passed, 2518 s
+  PASS  exceptions   3 of 3 items passed, 2518 s
+  PASS  constrained  19 of 19 items passed, 2518 s
+  PASS  sdc          23 of 23 items passed, 2519 s
+  PASS  mutants      2 of 2 items passed, 2547 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        4 of 4 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       19 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS fcs: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock group did not run: the clone lay outside the project's working
+folder, where the locked limits it compares against are not found. It passed
+in signoff4 on the same limits file. Figures (``runs/signoff.csv``, from this
+run): setup +13.0 ps at SS, hold +2.8 ps, 58.0 mW, 544,470 um of wire.
+
+Own checks (inside ``make signoff``)::
+
+  PASS  check_floorplan (every line PASS)
+  rule_check FAIL: 100 trunk segments off M6/M7, 0 unpadded pin-dense instances, 0 shapes on reserved tracks
+  slvt_share PASS: 1.00% SLVT (793 of 78997, limit 32%)
+  clock_skew PASS: 57.7 ps worst skew (SS 57.7 ps, FF 42.8 ps; limit 80 ps)
+  ir_offset FAIL: cannot run, no workload activity build/checks/power/workload.vcd (run scripts/idle_power.sh first, or give -vcd)
+  scan_shift PASS: 16 of 16 chains shift correctly (9361 flops)
+  reset_x_check PASS: 0 unknown control output values after reset
+  idle_power PASS: idle is 10.34% of workload standard-cell power (limit 15%)
+
+``make signoff`` ended with status 2 at 09:39:26 on the rule check and on
+the IR check, which ran before the idle-power check whose activity file it
+reads (the Makefile now orders them, commit 7ef8bd2). Run by hand after it,
+``make ir-offset`` in the same build::
+
+  ir_offset PASS: 1.56% worst static drop (10.90 mV on VSS at the shifted offset, limit 2.0%)
+
+Views: ``make views-only`` on this database ended with status 0 at 09:44:40;
+the read-back was started after it.
+
+``signoff run --release`` was not run: the rule check fails, and the session
+ended first.
+
+Verdict
+-------
+
+Release 1.1 is the commit tagged ``v1.1`` (a56eadb, branch ``release-1.1``).
+Sign-off says SIGNOFF PASS on its layout, but **the design is not signed
+off**: the project's own rule check fails with 100 clock trunk segments off
+M6/M7 (the trunk change on the main line is not in it), and the build was
+not one unbroken ``make signoff`` within five hours.

@@ -10,11 +10,11 @@ fcs,core_area_um2,31249
 fcs,die_area_um2,32805
 fcs,excepted_endpoints,754
 fcs,exceptions,15
-fcs,hold_slack_ns,0.003139
+fcs,hold_slack_ns,0.002845
 fcs,max_delays_ns,1.176
 fcs,period_ns,1.176
-fcs,power_mw,57.9863
-fcs,setup_slack_ns,0.013989
+fcs,power_mw,57.9898
+fcs,setup_slack_ns,0.013027
 fcs,synth_cells,68688
 fcs,timed_endpoints,41000
-fcs,wire_length_um,544477
+fcs,wire_length_um,544470

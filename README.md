@@ -25,7 +25,10 @@ folder. The release run for release 1.1 (`runs/release-1.1.rst`) began as `make 
 on commit 5ab3fdb. It reached the threshold-voltage swap in 3 hours 46 minutes and stopped in the cell ECO at
 4 hours 20 minutes on a router error (DRT-1231, a pin without access point on a net that the ECO had not touched).
 The ECO now strips that net too and routes again, and the same build was resumed from the ECO on commit a56eadb
-(branch `release-1.1`); its result is in the release record.
+(branch `release-1.1`, tagged `v1.1`): the ECO needed that retry and took 92 minutes, and sign-off on the finished
+layout said `SIGNOFF PASS fcs: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`
+(lock did not run in the clone's folder). Its own checks: rule check FAIL (100 trunk segments), IR check FAIL to
+run inside the target (ordering, fixed; 1.56% PASS run after it), every other check PASS.
 
 The main line has moved on since 5ab3fdb with a change for the clock trunk that the release run does not have
 (design review C4): the trunk repeaters stand 10 um from their drivers and the trunk's global-route guides are moved
@@ -105,6 +108,14 @@ Open:
   the GDS comes at about 4 hours 30 minutes, within the five-hour bound.
 * The Liberty views' read-back fails at every corner: up to 42.6 ps optimistic at clocked inputs at SS, since
   the view generator leaves the derates out (views4).
+
+## Release 1.1
+
+Release 1.1 is commit a56eadb, tagged `v1.1`. **It is not signed off**: sign-off said SIGNOFF PASS on its layout
+(setup +13.0 ps at SS, hold +2.8 ps, skew 57.7 ps, 58.0 mW), but the project's rule check fails with 100 clock
+trunk segments off M6/M7, the build was stopped in its cell ECO once and resumed, and its stage time to the GDS
+(about 5 hours 24 minutes) is over the five-hour bound. `signoff run --release` was not run. The record is
+`runs/release-1.1.rst`.
 
 ## Release 1.0
 
