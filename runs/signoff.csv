@@ -5,16 +5,16 @@ fcs,bench_idle_window_end_ns,4626.4
 fcs,bench_idle_window_start_ns,3450.4
 fcs,bench_workload_window_end_ns,5800
 fcs,bench_workload_window_start_ns,1285.4
-fcs,cell_area_um2,10394.8
+fcs,cell_area_um2,10422.9
 fcs,core_area_um2,31249
 fcs,die_area_um2,32805
 fcs,excepted_endpoints,754
 fcs,exceptions,15
-fcs,hold_slack_ns,0.002845
+fcs,hold_slack_ns,0.001333
 fcs,max_delays_ns,1.176
 fcs,period_ns,1.176
-fcs,power_mw,57.9898
-fcs,setup_slack_ns,0.013027
+fcs,power_mw,58.0377
+fcs,setup_slack_ns,0.010911
 fcs,synth_cells,68688
 fcs,timed_endpoints,41000
-fcs,wire_length_um,544470
+fcs,wire_length_um,544332

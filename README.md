@@ -9,31 +9,24 @@ of 8 dies each. It is one flat block in ASAP7 at 850 MHz (1.176 ns), with eleven
 
 ## Status
 
-The RTL is frozen at commit 55b1483. The layout in the table is route7, the first layout of the frozen design that
-the detailed router finished with zero violations. It was built by `make signoff` on commit 0597cd0's flow in the
-build folder of release 1.0's run: the stages from synthesis to the skew trim were reused from that run (their inputs
-had not changed), and the global route, the detailed route, both ECO stages, the finish, the GDS and the bump file
-ran anew.
+The RTL is frozen at commit 55b1483. The latest layout is release 1.2's: one unbroken `make signoff` from an empty
+build folder on commit 0f34640 (tagged `v1.2`), with nothing else running on the machine. Its stages reached the
+GDS in 3 hours 39 minutes, within the five-hour bound (`runs/release-1.2.rst`). Sign-off's verdict on it:
 
-Sign-off's verdict on route7, from signoff4 (`signoff run signoff/fcs.toml --record`, on commit fbab2ad):
+    SIGNOFF FAIL fcs (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-    SIGNOFF PASS fcs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+**The design is not signed off.** The one failing item is the clock slew at one register's clock pin at TT
+(62.2 ps against 60 ps, in both modes), and the project's own rule check fails with 29 clock trunk segments off
+M6/M7 (both listed in `signoff/pending`). Every other own check passes on that run: clock skew 55.5 ps, SLVT
+1.07%, idle power 10.40%, shifted-offset IR 1.56%, scan shift 16 of 16 chains, reset X check, floorplan check.
 
-**The design is still not signed off as a whole**: the project's own rule check fails on route7 with 100 clock
-trunk segments off M6/M7, and no layout has yet been built by one unbroken `make signoff` from an empty build
-folder. The release run for release 1.1 (`runs/release-1.1.rst`) began as `make signoff` in an empty build folder
-on commit 5ab3fdb. It reached the threshold-voltage swap in 3 hours 46 minutes and stopped in the cell ECO at
-4 hours 20 minutes on a router error (DRT-1231, a pin without access point on a net that the ECO had not touched).
-The ECO now strips that net too and routes again, and the same build was resumed from the ECO on commit a56eadb
-(branch `release-1.1`, tagged `v1.1`): the ECO needed that retry and took 92 minutes, and sign-off on the finished
-layout said `SIGNOFF PASS fcs: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`
-(lock did not run in the clone's folder). Its own checks: rule check FAIL (100 trunk segments), IR check FAIL to
-run inside the target (ordering, fixed; 1.56% PASS run after it), every other check PASS.
+The table below is from route7 and signoff4 unless it names another run; release 1.2's figures are in
+`runs/release-1.2.rst` and `runs/signoff.csv` (setup +10.9 ps at SS, hold +1.3 ps at FF, skew 51.9 ps in sign-off,
+58.0 mW, IR 1.75%, 79,327 placed cells, 0 router violations, 0 drc).
 
-The main line has moved on since 5ab3fdb with a change for the clock trunk that the release run does not have
-(design review C4): the trunk repeaters stand 10 um from their drivers and the trunk's global-route guides are moved
-to M6/M7. Its trial route from the release tree, route8, took the rule check from 100 to 31 trunk segments; route9,
-with the final form of the change, was taken to the global route only.
+Earlier: route7 (signoff4: `SIGNOFF PASS fcs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+record`) was built from reused stages, not from an empty folder; release 1.1 (`runs/release-1.1.rst`) stopped in
+its cell ECO once and was resumed.
 
 The figures below come from signoff4 and signoff3 (the same layout; they differ only in the exception count),
 unless the table names another run. Records are under [runs/](runs/) (`runs/route7.rst`, `runs/signoff3.rst`,
@@ -102,12 +95,22 @@ Open:
   change, route8 left 31: 21 on `clknet_leaf_0_clk`, whose ungated buffer the spread had put beside the west edge
   (now kept 20 um away; route9 has every trunk guide on M6/M7 but was not routed in detail), and 10 on two nets
   where the detailed router jogs between M6 tracks through M5 or M4, which the change does not address.
-* One unbroken `make signoff` from an empty build folder: the release run stopped in the cell ECO and was resumed
-  (above). Its stage times to the swap stage add up to 3 hours 46 minutes, with the global route slowed by a trial
-  run beside it (3,860 s against 2,996 s alone); with the cell ECO (about 39 minutes on route7) and the finish,
-  the GDS comes at about 4 hours 30 minutes, within the five-hour bound.
+* Clock slew at TT (sign-off clocks, release 1.2): 62.2 ps against 60 ps on one register's clock pin; the ECO
+  stages do not judge clock-pin slew at TT.
+* The trunk on release 1.2: 29 segments off M6/M7. Where a trunk net's guides give M6 alone, the detailed router
+  changes track or passes an obstacle on M5/M4 outside its guides (read on route8's database). Not yet tried: M7
+  guides beside every M6 guide of a trunk net, and a trunk reroute pass in the cell ECO.
+* `signoff run --release` has not been run, since no layout has SIGNOFF PASS with nothing pending.
 * The Liberty views' read-back fails at every corner: up to 42.6 ps optimistic at clocked inputs at SS, since
   the view generator leaves the derates out (views4).
+
+## Release 1.2
+
+Release 1.2 is commit 0f34640, tagged `v1.2`, built by one unbroken `make signoff` from an empty build folder in
+3 hours 39 minutes to the GDS. **It is not signed off**: `SIGNOFF FAIL fcs (not signed off): 27 passed; failed:
+clocks` (one clock pin's slew at TT), and the own rule check fails with 29 trunk segments off M6/M7. The views were
+built by `make views-only` (status 0); their read-back passed for the LEF and the GDS and failed for the Liberty
+timing at every corner (views4's cause). `signoff run --release` was not run. The record is `runs/release-1.2.rst`.
 
 ## Release 1.1
 
