@@ -12,7 +12,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_RECORD ?= --record
 CHECKS := $(FCS_BUILD)/checks
 
-.PHONY: cts skew global-route image-congestion detail-route extract-route eco-vt eco finish gds image-final final views signoff signoff-run \
+.PHONY: cts skew global-route image-congestion detail-route extract-route tt-libs clock-slew clock-route extract-clock clock-slew-after eco-vt eco finish gds image-final final views signoff signoff-run \
   own-checks rule-check clock-skew slvt-share idle-power ir-offset scan-shift reset-x bumps
 
 # UPSTREAM= runs the tree on the placement at hand, without checking the stages before it
@@ -45,26 +45,64 @@ detail-route: global-route
 	  "$(FCS_BUILD)/5_2_route.odb" \
 	  env FCS_THREADS=$(ROUTE_THREADS) FCS_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(RUN_ROUTE_TCL) flow/detail_route.tcl
 
-# Extraction of the routed layout, for both ECO stages
+# Extraction of the routed layout, for the clock-pin slew
 extract-route: detail-route
 	@$(STAGE) extract_route "$(FCS_BUILD)/5_2_route.odb flow/extract.tcl $(SETTINGS)" "$(FCS_BUILD)/5_2_route.spef" \
 	  env FCS_EXTRACT_FROM=5_2_route.odb FCS_EXTRACT_TO=5_2_route.spef $(RUN_TCL) flow/extract.tcl
 
+# The TT cell views, for the clock-pin slew and the views
+tt-libs:
+	@$(STAGE) views_libs_TT flow/views_libs.sh "$(TT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib" \
+	  flow/views_libs.sh TT $(TT_LIB_DIR)
+
+# Clock-pin slew at TT on the extracted routes: the pins over the target and
+# their drivers. The target stands below sign-off's 60 ps for the difference
+# between this extraction and sign-off's own.
+CLOCK_SLEW_TARGET ?= 56
+TT_SEQ_LIB = $(TT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib
+clock-slew: extract-route tt-libs
+	@$(STAGE) clock_slew "$(FCS_BUILD)/5_2_route.odb $(FCS_BUILD)/5_2_route.spef flow/clock_slew.tcl \
+	  constraints/fcs_func.sdc $(SETTINGS) $(TT_SEQ_LIB)" "$(FCS_BUILD)/reports/clock_slew_tt.txt" \
+	  env FCS_LIB_DIR=$(TT_LIB_DIR) FCS_SLEW_DB=5_2_route.odb FCS_SLEW_SPEF=5_2_route.spef \
+	  FCS_SLEW_TARGET=$(CLOCK_SLEW_TARGET) FCS_SLEW_OUT=reports/clock_slew_tt.txt $(RUN_TCL) flow/clock_slew.tcl
+
+# Clock repair on the routed layout: the leaf drivers of pins over the TT slew
+# target move to their sinks (clock gates take a larger size), and trunk nets
+# with wires off M6/M7 route again on twinned M6/M7 guides
+# A layout with neither passes through unchanged.
+clock-route: clock-slew
+	@$(STAGE) clock_route "$(FCS_BUILD)/5_2_route.odb $(FCS_BUILD)/reports/clock_slew_tt.txt scripts/clock_route.py \
+	  scripts/rule_check.py flow/route_settings.tcl $(SESSION) $(PYTHON_SESSION)" "$(FCS_BUILD)/5_2_clock.odb" \
+	  env FCS_THREADS=$(ROUTE_THREADS) $(OPENROAD) -python -exit -threads $(ROUTE_THREADS) scripts/clock_route.py
+
+extract-clock: clock-route
+	@$(STAGE) extract_clock "$(FCS_BUILD)/5_2_clock.odb flow/extract.tcl $(SETTINGS)" "$(FCS_BUILD)/5_2_clock.spef" \
+	  env FCS_EXTRACT_FROM=5_2_clock.odb FCS_EXTRACT_TO=5_2_clock.spef $(RUN_TCL) flow/extract.tcl
+
+# The TT clock-pin slew once more after the clock repair, for the log
+clock-slew-after: extract-clock tt-libs
+	@$(STAGE) clock_slew_after "$(FCS_BUILD)/5_2_clock.odb $(FCS_BUILD)/5_2_clock.spef flow/clock_slew.tcl \
+	  constraints/fcs_func.sdc $(SETTINGS) $(TT_SEQ_LIB)" "$(FCS_BUILD)/reports/clock_slew_tt_after.txt" \
+	  env FCS_LIB_DIR=$(TT_LIB_DIR) FCS_SLEW_DB=5_2_clock.odb FCS_SLEW_SPEF=5_2_clock.spef \
+	  FCS_SLEW_TARGET=$(CLOCK_SLEW_TARGET) FCS_SLEW_OUT=reports/clock_slew_tt_after.txt $(RUN_TCL) flow/clock_slew.tcl
+
 # Slew and setup ECO by threshold-voltage swap, timed on the extracted routes
 # A layout without violations passes through unchanged.
-eco-vt: extract-route
-	@$(STAGE) eco_vt "$(FCS_BUILD)/5_2_route.odb $(FCS_BUILD)/5_2_route.spef flow/eco_vt.tcl $(SESSION)" \
+eco-vt: extract-clock clock-slew-after
+	@$(STAGE) eco_vt "$(FCS_BUILD)/5_2_clock.odb $(FCS_BUILD)/5_2_clock.spef flow/eco_vt.tcl $(SESSION)" \
 	  "$(FCS_BUILD)/5_3_vt.odb" $(RUN_TCL) flow/eco_vt.tcl
 
 # Timing ECO with new cells and routes, for what the swap left
 # A layout without violations passes through unchanged.
 eco: eco-vt
-	@$(STAGE) eco "$(FCS_BUILD)/5_3_vt.odb $(FCS_BUILD)/5_2_route.spef flow/eco.tcl flow/route_settings.tcl $(SESSION)" \
+	@$(STAGE) eco "$(FCS_BUILD)/5_3_vt.odb $(FCS_BUILD)/5_2_clock.spef flow/eco.tcl flow/route_settings.tcl $(SESSION)" \
 	  "$(FCS_BUILD)/5_4_eco.odb" $(RUN_ROUTE_TCL) flow/eco.tcl
 
-# FINISH_FROM=5_3_vt.odb finishes without the second ECO, 5_2_route.odb without either
+# FINISH_FROM=5_3_vt.odb finishes without the second ECO, 5_2_clock.odb without either,
+# 5_2_route.odb without the clock repair as well
 FINISH_FROM ?= 5_4_eco.odb
-FINISH_AFTER := $(if $(filter 5_4_eco.odb,$(FINISH_FROM)),eco,$(if $(filter 5_3_vt.odb,$(FINISH_FROM)),eco-vt,detail-route))
+FINISH_AFTER := $(if $(filter 5_4_eco.odb,$(FINISH_FROM)),eco,$(if $(filter 5_3_vt.odb,$(FINISH_FROM)),eco-vt,\
+  $(if $(filter 5_2_clock.odb,$(FINISH_FROM)),clock-route,detail-route)))
 finish: $(FINISH_AFTER)
 	@$(STAGE) finish "$(FCS_BUILD)/$(FINISH_FROM) flow/finish.tcl flow/route_settings.tcl $(SESSION)" \
 	  "$(FCS_BUILD)/6_final.odb $(FCS_BUILD)/6_final.def $(FCS_BUILD)/6_final.v" \

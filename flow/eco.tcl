@@ -13,8 +13,8 @@ set block [ord::get_db_block]
 # holds. It is extracted in a session of its own: extraction drops the
 # router's patches from the database in memory, and route7's ECO, which
 # extracted in its own session, left its router over two million violations.
-read_spef -corner ss $build/5_2_route.spef
-read_spef -corner ff $build/5_2_route.spef
+read_spef -corner ss $build/5_2_clock.spef
+read_spef -corner ff $build/5_2_clock.spef
 set setup_wns [sta::worst_slack -max -scene ss]
 set hold_wns [expr {min([sta::worst_slack -min -scene ss], [sta::worst_slack -min -scene ff])}]
 puts "\[fcs\] before the ECO: setup wns ss [format %.1f $setup_wns] ps,\
