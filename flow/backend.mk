@@ -66,13 +66,13 @@ clock-slew: extract-route tt-libs
 	  env FCS_LIB_DIR=$(TT_LIB_DIR) FCS_SLEW_DB=5_2_route.odb FCS_SLEW_SPEF=5_2_route.spef \
 	  FCS_SLEW_TARGET=$(CLOCK_SLEW_TARGET) FCS_SLEW_OUT=reports/clock_slew_tt.txt $(RUN_TCL) flow/clock_slew.tcl
 
-# Clock repair on the routed layout: the leaf drivers of pins over the TT slew
-# target move to their sinks (clock gates take a larger size), and trunk nets
-# with wires off M6/M7 route again on twinned M6/M7 guides
+# Clock repair on the routed layout: the leaf nets of pins over the TT slew
+# target route again on M6/M7 guides (clock gates take a larger size), and
+# trunk nets with wires off M6/M7 route again on twinned M6/M7 guides
 # A layout with neither passes through unchanged.
 clock-route: clock-slew
 	@$(STAGE) clock_route "$(FCS_BUILD)/5_2_route.odb $(FCS_BUILD)/reports/clock_slew_tt.txt scripts/clock_route.py \
-	  scripts/rule_check.py flow/route_settings.tcl $(SESSION) $(PYTHON_SESSION)" "$(FCS_BUILD)/5_2_clock.odb" \
+	  scripts/rule_check.py flow/route_settings.tcl flow/clock_tools.tcl $(SESSION) $(PYTHON_SESSION)" "$(FCS_BUILD)/5_2_clock.odb" \
 	  env FCS_THREADS=$(ROUTE_THREADS) $(OPENROAD) -python -exit -threads $(ROUTE_THREADS) scripts/clock_route.py
 
 extract-clock: clock-route

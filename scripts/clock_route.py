@@ -5,16 +5,19 @@ Two faults of the routed clock are mended here, before the layout is
 extracted for the timing ECOs, so that those time the final clock wires.
 
 Clock-pin slew at TT. The clock_slew stage lists the clock pins over its
-target with their drivers. On release-1.2's tree the worst pins hang on leaf
-buffers (BUFx12f, the largest tree buffer) that stand far from their
-registers: the buffer of u_issue's gated registers drove ten registers up to
-75 um away, and one of u_intake's stood 53 um from half of its registers
-(read on the tree before repair), so the slew comes from the wire, not from
-the drive. Such a buffer moves to the centre of its sink pins' box; a clock
-gate that drives listed pins takes the next drive strength. A driver on the
-trunk, or whose listed pins are all clock gates' inputs, stays and is named
-in the log. The moved and resized cells are legalised with every other cell
-locked, and their nets get new global routes.
+target with their drivers. On release-1.2's layout every listed pin hangs on
+one leaf buffer (BUFx12f, the largest tree buffer) whose ten registers lie up
+to 75 um away, on a net routed mostly on M3 to M5: the slew comes from the
+wire's resistance, not from the drive. A first version of this stage moved
+the buffer to the centre of its sinks' box; the global router then laid the
+net on M2/M3 and the worst pin went from 62.2 to 75.5 ps. Now the buffer
+stays, and its net's guides on M2 to M5 that carry the route move to M6/M7,
+the layers of least resistance, as the global route stage does for the trunk
+(trunk_guides_up in flow/clock_tools.tcl, followed here net by net), with
+each pin's via-stack gcell given a guide on every layer from M2 to M7. A
+clock gate that drives listed pins takes the next drive strength instead. A
+driver on the trunk, or whose listed pins are all clock gates' inputs, stays
+and is named in the log.
 
 Trunk layers. Where a trunk net's guides give one trunk layer alone, the
 detailed router leaves them: it changes M6 track through a short M5 piece,
@@ -48,8 +51,9 @@ TRUNK_LAYERS = ("M6", "M7")
 # Half-width (um) of the trunk-layer guides that the second attempt lays
 # over each shape still off the trunk layers
 WIDEN_UM = 2.0
-# A leaf buffer nearer than this (um) to its sinks' centre stays
-MOVE_MIN_UM = 2.0
+# Reach (um) from a pin within which a leaf net's guide counts as part of the
+# pin's via stack (the global route stage's trunk_guide_reach)
+LIFT_REACH_UM = 2.0
 GATE_SIZES = ["ICGx1", "ICGx2", "ICGx3", "ICGx4", "ICGx5"]
 
 # The cell ECO's answer to DRT-1231: the router can stop on a pin of a net
@@ -86,6 +90,73 @@ proc fcs_detailed_route {drc} {
 """
 
 
+# The global route stage's trunk_guides_up (flow/clock_tools.tcl), for one
+# net: each guide on M2 to M5 that carries the route (longer than one gcell,
+# or farther than the reach from every pin) moves to M6 or M7 by its
+# direction, and each pin's via-stack gcell gets a guide on every layer from
+# M2 to M7. Returns the number of guides moved.
+GUIDES_UP_PROC = r"""
+proc fcs_guides_up {net_name reach_um} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set net [$block findNet $net_name]
+  set reach [expr {int(round($reach_um * [$block getDbUnitsPerMicron]))}]
+  set top [dict create]
+  foreach name {M6 M7} {
+    set layer [$tech findLayer $name]
+    dict set top [$layer getDirection] $layer
+  }
+  set levels {}
+  foreach name {M2 M3 M4 M5 M6 M7} {
+    lappend levels [$tech findLayer $name]
+  }
+  set pins [net_pin_boxes $net]
+  set entries {}
+  set stacks {}
+  set moved 0
+  foreach guide [$net getGuides] {
+    set layer [$guide getLayer]
+    set box [$guide getBox]
+    set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[trunk_guide_is_route $guide $pins $reach]} {
+      set up [dict get $top [$layer getDirection]]
+      lappend entries [list $up $rect $up]
+      incr moved
+    } else {
+      lappend entries [list $layer $rect [$guide getViaLayer]]
+      if {[$layer getRoutingLevel] < 6 && [$layer getRoutingLevel] >= 1} {
+        lappend stacks $rect
+      }
+    }
+  }
+  if {$moved == 0} {
+    return 0
+  }
+  foreach rect [lsort -unique $stacks] {
+    for {set index 0} {$index < [llength $levels]} {incr index} {
+      set layer [lindex $levels $index]
+      set via [lindex $levels [expr {min($index + 1, [llength $levels] - 1)}]]
+      lappend entries [list $layer $rect $via]
+    }
+  }
+  $net clearGuides
+  set made [dict create]
+  foreach entry $entries {
+    lassign $entry layer rect via
+    set key "[$layer getName] $rect"
+    if {[dict exists $made $key]} {
+      continue
+    }
+    dict set made $key 1
+    set box [odb::Rect]
+    $box init {*}$rect
+    odb::dbGuide_create $net $layer $via $box 0
+  }
+  return $moved
+}
+"""
+
+
 def signal_net(inst, output):
     for iterm in inst.getITerms():
         if (iterm.isOutputSignal() if output else iterm.isInputSignal()) and iterm.getNet() is not None:
@@ -109,9 +180,8 @@ def read_slew_report(path):
 
 
 def plan_clock_changes(block, drivers, trunk):
-    """The moves and resizes for the listed drivers: [(inst, kind, value, text)]."""
+    """The resizes and guide lifts for the listed drivers: [(inst, kind, value, text)]."""
     db = block.getDataBase()
-    dbu = block.getDbUnitsPerMicron()
     changes = []
     for name, pins in sorted(drivers.items()):
         inst = block.findInst(name)
@@ -138,58 +208,49 @@ def plan_clock_changes(block, drivers, trunk):
         if source.getName() in trunk or sink_net.getName() in trunk:
             log(f"clock slew at TT: {name} ({master}) is on the trunk, left as it is ({first})")
             continue
-        boxes = [iterm.getBBox() for iterm in sink_net.getITerms() if iterm.isInputSignal()]
-        x0 = min(box.xMin() for box in boxes)
-        y0 = min(box.yMin() for box in boxes)
-        x1 = max(box.xMax() for box in boxes)
-        y1 = max(box.yMax() for box in boxes)
-        width = inst.getMaster().getWidth()
-        height = inst.getMaster().getHeight()
-        x = (x0 + x1) // 2 - width // 2
-        y = (y0 + y1) // 2 - height // 2
-        old_x, old_y = inst.getLocation()
-        distance = (abs(x - old_x) + abs(y - old_y)) / dbu
-        if distance < MOVE_MIN_UM:
-            log(f"clock slew at TT: {name} ({master}) already stands at its sinks' centre, {first} stay over the target")
-            continue
-        changes.append((inst, "move", (x, y),
-                        f"{name} ({master}, {len(boxes)} sinks) moved {distance:.1f} um to its sinks' centre for {first}"))
+        changes.append((inst, "lift", sink_net, f"{name} ({master}): net {sink_net.getName()} to M6/M7 guides for {first}"))
     return changes
 
 
 def apply_clock_changes(session, block, changes, reports):
-    """Move or resize, legalise with every other cell locked, route the nets anew."""
-    session.tcl("global_route -start_incremental")
-    for inst, kind, value, text in changes:
-        if kind == "resize":
-            inst.swapMaster(value)
-        else:
-            inst.setLocation(*value)
-        log(f"clock slew at TT: {text}")
-    locked = []
-    for inst in block.getInsts():
-        if inst.getPlacementStatus() == "PLACED":
-            inst.setPlacementStatus("LOCKED")
-            locked.append(inst)
-    for inst, _, _, _ in changes:
-        inst.setPlacementStatus("PLACED")
-    session.tcl("detailed_placement")
-    session.tcl("check_placement")
-    for inst in locked:
-        inst.setPlacementStatus("PLACED")
+    """Resize clock gates (legalised with every other cell locked, their nets
+    routed anew globally), then lift the listed leaf nets' guides; every
+    changed net loses its wires. Returns the stripped nets' names."""
     stripped = set()
-    for inst, _, _, _ in changes:
-        x, y = inst.getLocation()
-        log(f"clock slew at TT: {inst.getName()} legalised at ({x / block.getDbUnitsPerMicron():.3f}, "
-            f"{y / block.getDbUnitsPerMicron():.3f})")
-        for iterm in inst.getITerms():
-            net = iterm.getNet()
-            if net is None or net.isSpecial():
-                continue
-            if net.getWire() is not None:
-                odb.dbWire.destroy(net.getWire())
-            stripped.add(net.getName())
-    session.tcl(f"global_route -end_incremental -congestion_report_file {reports}/clock_route_congestion.rpt")
+    resizes = [change for change in changes if change[1] == "resize"]
+    if resizes:
+        session.tcl("global_route -start_incremental")
+        for inst, _, master, text in resizes:
+            inst.swapMaster(master)
+            log(f"clock slew at TT: {text}")
+        locked = []
+        for inst in block.getInsts():
+            if inst.getPlacementStatus() == "PLACED":
+                inst.setPlacementStatus("LOCKED")
+                locked.append(inst)
+        for inst, _, _, _ in resizes:
+            inst.setPlacementStatus("PLACED")
+        session.tcl("detailed_placement")
+        session.tcl("check_placement")
+        for inst in locked:
+            inst.setPlacementStatus("PLACED")
+        for inst, _, _, _ in resizes:
+            for iterm in inst.getITerms():
+                net = iterm.getNet()
+                if net is None or net.isSpecial():
+                    continue
+                if net.getWire() is not None:
+                    odb.dbWire.destroy(net.getWire())
+                stripped.add(net.getName())
+        session.tcl(f"global_route -end_incremental -congestion_report_file {reports}/clock_route_congestion.rpt")
+    for _, kind, net, text in changes:
+        if kind != "lift":
+            continue
+        moved = int(session.tcl(f"fcs_guides_up {{{net.getName()}}} {LIFT_REACH_UM}"))
+        if net.getWire() is not None:
+            odb.dbWire.destroy(net.getWire())
+        stripped.add(net.getName())
+        log(f"clock slew at TT: {text}: {moved} guides moved up")
     return stripped
 
 
@@ -276,11 +337,13 @@ def main():
     session.tcl("set ::clock_tree_built 1")
     session.tcl(f"source {ROOT}/flow/load.tcl")
     session.tcl(f"source {ROOT}/flow/route_settings.tcl")
+    session.tcl(f"source {ROOT}/flow/clock_tools.tcl")
     session.tcl(ROUTE_PROC)
+    session.tcl(GUIDES_UP_PROC)
     block = session.design.getBlock()
     tech = block.getDataBase().getTech()
     layers = {name: tech.findLayer(name) for name in TRUNK_LAYERS}
-    lines = ["# generated by scripts/clock_route.py: clock drivers moved or resized for TT slew, "
+    lines = ["# generated by scripts/clock_route.py: clock drivers resized or leaf nets lifted for TT slew, "
              "and trunk shapes off M6/M7 before and after each attempt"]
 
     try:
