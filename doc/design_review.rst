@@ -264,9 +264,13 @@ case as found there, the fix and the run that judged it.
        between M6 tracks through M5 or M4; skew 53.3 ps and setup +12.7 ps at SS on the extracted routes.
        route9 (with the edge distance, to the global route): the first route and the kept second repair round
        gave every trunk net its guides on M6/M7 with none to move; the first round had 5 to move on
-       ``delaynet_147_clk``. Its detailed route was not run in this session. The router's jogs are
-       not addressed. The release run (release 1.1) was built without this change. Open for the trunk, listed
-       in ``signoff/pending``.
+       ``delaynet_147_clk``. Its detailed route was not run in this session. release-1.2 (built with the
+       change): 29 shapes on six nets, single M5 steps between M6 tracks and an M4 piece under an M6
+       obstacle, where each net's guides gave M6 alone. A clock repair stage after the detailed route now
+       strips every trunk net with shapes off M6/M7 outside its pin stacks and routes it again with an M7
+       guide beside each M6 guide and the reverse. release-1.3: 29 shapes on six nets before, 0 after, 0
+       router violations; the rule check on the final layout reads 0 trunk segments, 0 unpadded cells and 0
+       shapes on reserved tracks. Closed.
    * - C5
      - 21 pins were over the 0.32 ns slew limit at SS, worst 0.366 ns.
      - moderate
@@ -310,3 +314,13 @@ case as found there, the fix and the run that judged it.
      - The interface guide states the bound: the read issues at most 4 cycles after the 16th pointer beat that
        follows the program's acceptance.
      - Bench ``throttle`` with ``ptr_ready`` at 100% and 40% checks the bound. Passes (bench3).
+   * - C10
+     - Sign-off found one register clock pin at 62.2 ps against 60 ps at TT (release-1.2); the flow timed SS and
+       FF only. The pin hangs on a leaf buffer whose ten registers lie up to 75 um away, on a net routed on M3 to
+       M5.
+     - moderate
+     - The clock repair stage times the clock pins at TT with the TT views alone and routes the leaf net of
+       every pin over 56 ps again on M6/M7 guides (a clock gate driver takes the next size).
+     - release-1.3: 62.2 ps before the stage, 54.3 ps after it and in sign-off (0 of 9,361 pins over). A first
+       version that moved the buffer to its sinks' centre gave 75.5 ps (the net went to M2/M3) and was replaced.
+       Closed.

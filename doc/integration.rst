@@ -5,10 +5,9 @@ Ingwiller-FCS is delivered as one hard block, ``fcs``, for the SSD controller's 
 rectangle in ASAP7 that runs at 850 MHz, with eleven SRAM macros inside. You integrate it from the hand-off views
 and this guide alone. What the block does at its ports is specified in the interface guide.
 
-Every figure here comes from route7, the first layout that the detailed router finished with zero violations,
-and from the runs named beside it: signoff3 and signoff4 (sign-off), views4 (the views and their read-back) and
-the project's own checks on route7. route7 is not a tagged release; release 1.0 (``v1.0``) holds the older,
-unfinished route6.
+Every figure here comes from release 1.3, the layout that sign-off passed, built by ``make signoff`` from an empty
+build folder (its sign-off run, its own checks, and its views and their read-back), unless a figure names
+another run. Its record is the run record release-1.3 in the project's run folder.
 
 Hand-off views
 --------------
@@ -19,7 +18,7 @@ running the stages before it, and ``make views-readback BUILD=<folder>`` reads e
 use it (see `What the views were checked for`_).
 
 =========================  ==========================================================  ====================
-File                       Content                                                     Size (route7)
+File                       Content                                                     Size (release 1.3)
 =========================  ==========================================================  ====================
 ``fcs.gds``                routed layout, top cell ``fcs``                             131.0 MB
 ``fcs.lef``                abstract: pins, supply pins and obstructions                120.9 kB
@@ -28,10 +27,10 @@ File                       Content                                              
 ``fcs_FF.lib``             timing view at FF                                           341 kB
 ``fcs.v``                  routed netlist, without fill cells                          9.9 MB
 ``fcs_SS.spef`` and so on  parasitics at SS, TT and FF                                 132.1 MB each
-``fcs_func.sdc``           block constraints in functional mode                        212 kB
+``fcs_func.sdc``           block constraints in functional mode                        210 kB
 ``fcs_shift.sdc``          block constraints in scan shift mode                        198 kB
 ``fcs.pins``               pin order: edge, name, direction, layer and centre          19.9 kB
-``fcs_rule_check.txt``     report of the manufacturability rule check                  1.9 kB
+``fcs_rule_check.txt``     report of the manufacturability rule check                  1.1 kB
 =========================  ==========================================================  ====================
 
 Each timing view was written in a session with only its own corner's cell libraries loaded, from the functional
@@ -99,7 +98,7 @@ Open width         0.096 um per track (a 32 nm wire and 32 nm spacing each side)
 Route your top-level buses across the block only on these tracks, with M7's minimum width. Do not route signals
 on M8 or M9 over the block, which carry its supply.
 
-On route7, all 791 reserved tracks are open from the south edge to the north edge in the abstract (views4), and
+On release 1.3, all 791 reserved tracks are open from the south edge to the north edge in the abstract (its read-back), and
 the rule check finds no block shape on them.
 
 Power
@@ -124,11 +123,11 @@ nominal set is kept in ``signoff/fcs.bumps.toml``.
 =================  ==================================  =================================  =================
 Bump offset        Drop                                Share of the block's 2% (14 mV)    Run
 =================  ==================================  =================================  =================
-Nominal            1.75%, 12.3 mV on VDD               88%                                signoff3 (route7)
-Shifted by 25 um   1.56%, 10.90 mV on VSS              78%                                route7, IR script
+Nominal            1.75%, 12.3 mV on VDD               88%                                release 1.3, sign-off ir
+Shifted by 25 um   1.56%, 10.90 mV on VSS              78%                                release 1.3, IR script
 =================  ==================================  =================================  =================
 
-The drop was computed at the workload's power, 58.0 mW at TT (signoff3), of which the SRAMs' 30 mW (3.0 mW for
+The drop was computed at the workload's power, 58.0 mW at TT (release 1.3's sign-off), of which the SRAMs' 30 mW (3.0 mW for
 each 256x64 and 2.0 mW for each 128x64 macro) are estimates. The block's drop adds to the chip's drop ahead of the
 bumps, so your IR budget must leave 12.3 mV for the inside of the block. If your bumps sit elsewhere, the figure
 does not hold and must be computed again.
@@ -143,24 +142,26 @@ Clock          Port           Requirement
 ``cfg_clk``    ``cfg_clk``    100 MHz, asynchronous to ``clk``
 =============  =============  ================================================================
 
-The block's own clock tree starts at each clock pin. The clock arrival below is taken from the ``clk`` pin to the
-clock pins of the registers, midway between the early and the late arrival, on the extracted routes of route7
-(views4). The port registers are those that launch or capture a path through a port. The spread is the
-difference between the latest and the earliest arrival.
+The block's own clock tree starts at each clock pin. The clock arrival below is sign-off's figure on release 1.3's
+extracted routes: the mean arrival from the ``clk`` pin at the clock pins of the port registers, those that launch
+or capture a path through a port (442 in functional mode), and the register that lies farthest from the mean.
+route7's table, measured by the views' read-back, gave the minimum and maximum too; release 1.3's was not
+measured that way.
 
-======  ================================  ================================  ========================
-Corner  Port registers (428), mean        Port registers, min to max        All ``clk`` registers
-                                                                            (9,285), spread
-======  ================================  ================================  ========================
-SS      416.0 ps                          387.3 to 434.3 ps                 55.9 ps
-TT      312.4 ps                          290.0 to 328.0 ps                 43.1 ps
-FF      252.7 ps                          234.2 to 268.0 ps                 38.1 ps
-======  ================================  ================================  ========================
+======  ================================  =============================================
+Corner  Port registers (442), mean        Farthest from the mean
+======  ================================  =============================================
+SS      447.3 ps                          +26.9 ps (``u_intake.in_data[95]``, 474.2 ps)
+TT      330.9 ps                          +22.0 ps (``u_intake.in_data[95]``, 352.9 ps)
+FF      265.0 ps                          +19.4 ps (``u_intake.in_data[9]``, 284.4 ps)
+======  ================================  =============================================
+
+For ``cfg_clk`` the mean at its 76 port registers is 114.9 ps at SS, 84.7 ps at TT and 67.6 ps at FF.
 
 Balance your tree to the mean arrival at the port registers. The Liberty views also give the tree's delay on the
 ``clk`` pin as ``min_clock_tree_path`` and ``max_clock_tree_path``. The project's skew script, which takes the late
-arrival and counts the SRAMs' clock pins too, gave 58.3 ps at SS and 42.8 ps at FF on route7, against a limit of
-80 ps.
+arrival and counts the SRAMs' clock pins too, gave 55.3 ps at SS and 37.2 ps at FF on release 1.3, against a limit
+of 80 ps; sign-off's skew figure is 51.9 ps. The clock-pin slew is at most 54.3 ps at TT (limit 60 ps).
 
 Timing budgets
 --------------
@@ -242,10 +243,11 @@ mode hold ``scan_mode`` and ``scan_en`` low. The clock gates are opened by ``sca
 What the views were checked for
 -------------------------------
 
-``make views-readback`` read route7's views back (views4). The abstract read into OpenROAD with the kit's
+``make views-readback`` read release 1.3's views back. The abstract read into OpenROAD with the kit's
 technology LEF, and its 467 signal pins match the pin order and the netlist's ports one for one, by name,
 direction, layer, edge and position. The GDS read into KLayout with one top cell, ``fcs``, whose outline equals the
-abstract's size. Each SPEF annotated every driver with a load in OpenSTA.
+abstract's size. Each SPEF annotated every driver with a load in OpenSTA (at SS, 540 drivers without a load are
+unannotated and none with one).
 
 Each Liberty view was compared in OpenSTA with the flat netlist and SPEF of its corner, under the same SDC. The
 timing views are not exact, and you must allow for the differences below (view slack less flat slack, so a
@@ -255,13 +257,13 @@ positive figure means that the view is optimistic):
 Corner  Setup, inputs  Setup, raw        Hold,        Hold,         Setup,
         (clocked)      resets            inputs       outputs       outputs
 ======  =============  ================  ===========  ============  ============
-SS      +42.6 ps       +409.9 ps         +31.7 ps     +29.3 ps      +1.5 ps
-TT      +31.2 ps       +308.7 ps         +23.7 ps     +19.6 ps      +1.4 ps
-FF      +24.6 ps       +251.2 ps         +19.1 ps     +13.9 ps      +1.3 ps
+SS      +42.4 ps       +409.2 ps         +32.2 ps     +29.6 ps      +1.4 ps
+TT      +31.0 ps       +308.1 ps         +24.2 ps     +19.8 ps      +1.4 ps
+FF      +24.0 ps       +250.7 ps         +19.4 ps     +14.1 ps      +1.3 ps
 ======  =============  ================  ===========  ============  ============
 
 The view generator sets the 5% on-chip variation aside while it measures, so the setup and hold checks at the
-inputs lack it. Without derates on either side the inputs agree within 0.1 ps. A view has one clock-to-output
+inputs lack it. Without derates on either side the inputs agree within 0.05 ps. A view has one clock-to-output
 delay for each output, the latest, so hold at the outputs is optimistic by the spread between the earliest and the
 latest clock-to-output. The raw resets are bounded regardless of clock latency inside the block, which a view
 cannot express, so their figure is the clock latency. Time your chip flat with ``fcs.v`` and the corner's SPEF
@@ -270,16 +272,17 @@ cannot express, so their figure is the clock latency. Time your chip flat with `
 Known weaknesses
 ----------------
 
-These hold for route7 and are listed in ``signoff/pending`` or the README with their figures.
+These hold for release 1.3 and are listed in the README with their figures.
 
-* Setup at SS has 14.0 ps of slack and hold at FF 3.1 ps (signoff3), after 35 cells were swapped to SLVT on the
-  extracted routes. Inside your chip the block's hold can read a few ps worse than alone; the block leaves
-  little margin for that.
+* Setup at SS has 11.0 ps of slack and hold at FF 0.5 ps (release 1.3's sign-off), after 18 cells were swapped to
+  SLVT on the extracted routes. Inside your chip the block's hold can read a few ps worse than alone; the block
+  leaves almost no margin for that, so time hold flat with the block's netlist and SPEF.
 * In scan shift mode the raw resets are timed as tester inputs at 5,000 ps. Hold from them into the two reset
   synchronisers' first stages is not checked, since those scan flops capture their scan input while ``scan_en``
   is high; every other hold path from them is checked.
-* The manufacturability rule check fails with 100 clock trunk segments off M6 and M7: the clock trunk is not
-  confined to M6 and M7. Padding and the reserved M7 tracks are clean.
+* The clock trunk stays on M6 and M7 on release 1.3 only because a repair stage after the detailed route routes
+  the trunk nets that the router had taken off those layers (29 shapes on six nets) again; the rule check then
+  finds 0. A later layout of the block is judged again by the same check.
 * The Liberty views are optimistic by the margins in the table above; time the chip flat for sign-off.
 * The SRAM timing and power are estimates (typical-only views, 10% derate, assumed power).
 * A channel can pick a program while the pointer stream's queue is full, and then holds back its other commands

@@ -10,11 +10,11 @@ fcs,core_area_um2,31249
 fcs,die_area_um2,32805
 fcs,excepted_endpoints,754
 fcs,exceptions,15
-fcs,hold_slack_ns,0.001333
+fcs,hold_slack_ns,0.00053
 fcs,max_delays_ns,1.176
 fcs,period_ns,1.176
-fcs,power_mw,58.0377
-fcs,setup_slack_ns,0.010911
+fcs,power_mw,58.0362
+fcs,setup_slack_ns,0.011029
 fcs,synth_cells,68688
 fcs,timed_endpoints,41000
-fcs,wire_length_um,544332
+fcs,wire_length_um,544334
