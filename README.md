@@ -126,6 +126,10 @@ These were found by the models, the bench work, the flow runs or by reading the 
   pieces and passed an M6 obstacle on M4 on six trunk nets, outside their M6-only guides. The clock repair stage
   finds and reroutes those nets after the fact; a net that its second attempt could not mend would stay off
   M6/M7, and the rule check would fail.
+* The clock repair stage carries its own copy, for one net, of the global route stage's guide move
+  (`trunk_guides_up` in `flow/clock_tools.tcl`), as a Tcl procedure inside `scripts/clock_route.py`. It was not
+  factored into the shared file because that file is an input of the tree and route stages, which would then
+  rebuild; the two copies must be kept alike by hand.
 * The clock-pin slew at TT is judged once, after the detailed route; the timing ECOs after it do not judge it
   again (on release 1.3 they touched no clock net). The repair lifts a leaf net to M6/M7 but does not split a leaf
   whose registers lie too far apart for that to suffice.
