@@ -1,0 +1,113 @@
+release-1.4: one unbroken ``make signoff`` from an empty build folder
+=====================================================================
+
+Release 1.3 was signed off on a build that was not one unbroken command (the
+detailed route ran at one commit and the clock repair was added after it).
+This record holds the single-command builds that followed: each a fresh
+clone beside the project's working folder, with ``build`` a link to an empty
+cache folder, started with ``make signoff`` and left alone to its end.
+Nothing else ran on the machine beside them except the short ECO trial below
+(12 threads, during the second build's synthesis and placement). The flow
+ran on 8 threads and the detailed router on 12, as the Makefile pins them.
+
+Build 1: commit 1757560 (SIGNOFF FAIL by 0.3 ps of slew)
+---------------------------------------------------------
+
+``make signoff`` ran from 21:58:26 to 00:48:41 and ended with status 2.
+The GDS was written at 00:23:02, 2 hours 25 minutes after the start.
+
+==================  =========  ================================================
+Stage               Time       Notes
+==================  =========  ================================================
+libs                2 s
+synth               217 s      release 1.3: 169 s
+floorplan           10 s
+global_place        537 s
+stitch              6 s
+place               131 s
+cts                 2,143 s    release 1.3: 1,865 s
+skew                586 s
+global_route        1,609 s
+detail_route        1,242 s    0 violations (18,383 at iteration 0)
+extract_route       30 s
+views_libs_TT       1 s
+clock_slew          42 s       worst 61.6 ps at TT, 3 pins over 56 ps
+clock_route         1,192 s    two attempts (below)
+extract_clock       29 s
+clock_slew_after    35 s       worst 54.8 ps
+eco_vt              90 s       one driver to SLVT for slew
+eco                 622 s      two pins over the slew limit, nothing repaired
+finish              135 s
+gds                 13 s
+image_final         11 s
+bumps               6 s
+==================  =========  ================================================
+
+The stages add up to 8,689 s, **2 hours 25 minutes**, to the bump file, within
+the five-hour bound; sign-off and the own checks then took 25 minutes more.
+
+The same commit did not give release 1.3's layout. Synthesis, the placement
+and the tree's first database are byte for byte the same (the databases after
+the tree differ only in the clone's folder name), but the global route's first
+repair round wrote a different database (675 bytes longer), and the detailed
+router's first iteration left 18,383 violations against 18,505; both routes
+ended with 0. The clock repair stage then met a different layout: the worst
+TT clock pin before it was 61.6 ps (release 1.3: 62.2 ps), on the same leaf
+net; the trunk had 32 shapes off M6/M7 on 7 nets, the first attempt left 3
+shapes on one net, and the second (wider guides) 0, with 0 router violations.
+The stage took 1,192 s against 668 s.
+
+The swap stage found 8 pins over the SS slew limit of 320 ps, all on one net:
+``_039118_``, driven by ``_067764_`` (BUFx2, LVT) through a long wire to 10
+loads. It took the driver to SLVT: the worst pin went from 354.2 to 320.3 ps,
+and two pins stayed over, ``_074804_/A1`` at 320.33 ps and ``_074839_/A1`` at
+320.06 ps. The ECO stage saw the two violations on the extracted routes,
+called ``repair_design``, which times estimated wires, and that repaired
+nothing; the router ran over the unchanged layout (0 violations).
+
+Sign-off (``signoff run signoff/fcs.toml --out build/signoff/fcs-full -j 8
+--record``), the tool's lines for the failing group and the verdict::
+
+  FAIL  electrical   11 of 13 items passed, 717 s
+          fail slew/func/SS: 2 pins over; worst _074804_/A1 0.3203 ns (at most 0.32), _074839_/A1 0.3201 ns (at most 0.32)
+          fail slew/shift/SS: 2 pins over; worst _074804_/A1 0.3203 ns (at most 0.32), _074839_/A1 0.3201 ns (at most 0.32)
+  SIGNOFF FAIL fcs (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other group passed: setup +15.7 ps at SS (func), hold +3.4 ps at SS
+and +1.3 ps at FF, shift setup +485 ps, TT clock-pin slew 54.8 ps (0 of
+9,361 pins over), IR drop 1.755% on VDD and 1.06% on VSS, 58.0 mW, drc 0.
+The own checks all passed: rule check 0/0/0, skew 55.1 ps (SS) and 37.2 ps
+(FF), SLVT 1.07% (848 of 79,327), idle power 10.40%, shifted-offset IR 1.56%,
+scan shift 16 of 16, reset X check, floorplan check.
+
+Cause and fix (commit ae93170)
+------------------------------
+
+The swap stage judges slew at the limit itself and can only change the
+threshold voltage, and the ECO's ``repair_design`` judges estimated wires,
+which put this net under the limit. Nothing in the flow judged the
+extracted routes with a margin, or resized a driver on them.
+
+The ECO stage now tightens the slew limit by 10 ps (to 310 ps) on the
+extracted routes, and resizes the driver of each net with a pin over it: the
+larger cells of the driver's family and threshold voltage, with the same
+pins and outside the flow's dont-use list, are tried in order of drive, and
+the first that brings every pin of the net under 310 ps is kept
+(``reports/eco_resized.txt``). Clock nets, clock gates, ports and macros are
+left alone and named in the log. What remains goes to ``repair_design`` as
+before. The resized cell is the only one that may move, and its nets are
+routed again.
+
+Trial on build 1's databases (the ECO stage alone, same inputs, 12 threads):
+``_067764_`` BUFx2 SLVT to BUFx3 SLVT, worst pin of the net 320.3 to
+257.3 ps on the old routes; 0 cell displacement, 2 nets routed again, the
+router 16 violations at iteration 0 and 0 after the first optimization
+iteration. The result was extracted in a session of its own and timed with
+SS and FF: 0 slew violations, ``_074804_/A1`` 256.3 ps, ``_074839_/A1``
+255.9 ps, setup +15.7 ps at SS and hold +3.7 ps at FF, as before the ECO.
+Sign-off was not run on the trial.
+
+Build 2: commit ae93170
+-----------------------
+
+Started at 01:11:04 in a new clone with an empty build folder.
