@@ -324,3 +324,13 @@ case as found there, the fix and the run that judged it.
      - release-1.3: 62.2 ps before the stage, 54.3 ps after it and in sign-off (0 of 9,361 pins over). A first
        version that moved the buffer to its sinks' centre gave 75.5 ps (the net went to M2/M3) and was replaced.
        Closed.
+   * - C11
+     - Sign-off found two pins at 320.3 and 320.1 ps against the 320 ps slew limit at SS (release-1.4, build 1),
+       on one BUFx2 net with a long wire to ten loads. The swap stage judges slew at the limit itself and only
+       changes the threshold voltage (354 to 320.3 ps); the ECO's repair judges estimated wires and repaired
+       nothing.
+     - moderate
+     - The ECO tightens the slew limit by 10 ps on the extracted routes and resizes the driver of each net with a
+       pin over it to the first larger cell of its family and threshold voltage that brings the net under it.
+     - Trial on build 1's databases: BUFx2 SLVT to BUFx3 SLVT, 257.3 ps after the new route's extraction, 0
+       slew violations, timing unchanged. Judged by release-1.4 build 2; open until that run's sign-off.
