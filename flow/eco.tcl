@@ -55,7 +55,13 @@ puts "\[fcs\] before the ECO: $slew_violations pins over [expr {$slew_limit_ps -
   and $cap_violations capacitance violations"
 
 # A layout that meets timing passes through unchanged
-if {$setup_wns >= 0 && $hold_wns >= 0 && $slew_violations == 0 && $cap_violations == 0} {
+# Hold is judged with a margin too
+# Sign-off read the worst FF hold 2.4 and 3.1 ps below this session's figure
+# on release 1.4's builds 1 and 2 (both at the input path ftl_data[126] to
+# u_intake.skid_data[94]); build 2 missed by 0.3 ps where this session read
+# +2.8 ps. Endpoints within the margin are repaired to it.
+set eco_hold_margin 8
+if {$setup_wns >= 0 && $hold_wns >= $eco_hold_margin && $slew_violations == 0 && $cap_violations == 0} {
   puts "\[fcs\] no violation, the routed layout passes through unchanged"
   write_db $build/5_4_eco.odb
   exit
@@ -208,6 +214,8 @@ if {$setup_wns < 0} {
 }
 if {$hold_wns < 0} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+} elseif {$hold_wns < $eco_hold_margin} {
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
 }
 
 # Let only new and resized cells move
