@@ -333,4 +333,13 @@ case as found there, the fix and the run that judged it.
      - The ECO tightens the slew limit by 10 ps on the extracted routes and resizes the driver of each net with a
        pin over it to the first larger cell of its family and threshold voltage that brings the net under it.
      - Trial on build 1's databases: BUFx2 SLVT to BUFx3 SLVT, 257.3 ps after the new route's extraction, 0
-       slew violations, timing unchanged. Judged by release-1.4 build 2; open until that run's sign-off.
+       slew violations, timing unchanged. Release-1.4 build 2: one driver resized (311.2 to 252.9 ps), sign-off's
+       worst SS slew 308.9 ps, 0 pins over. Closed.
+   * - C12
+     - Sign-off found one FF hold endpoint at -0.3 ps, ``ftl_data[126]`` to ``u_intake.skid_data[94]``
+       (release-1.4, build 2), which the ECO read at +2.8 ps and passed through. The flow reads that path 2.4 to
+       3.1 ps better than sign-off; the cause was not traced.
+     - moderate
+     - The ECO repairs hold when its worst hold is under 8 ps, to an 8 ps margin.
+     - Trial on build 2's databases: 3 endpoints, 2 hold buffers. Judged by build 2 continued at 2959268
+       (``runs/release-1.4.rst``); an unbroken build of that commit has not run. Open.

@@ -107,7 +107,88 @@ SS and FF: 0 slew violations, ``_074804_/A1`` 256.3 ps, ``_074839_/A1``
 255.9 ps, setup +15.7 ps at SS and hold +3.7 ps at FF, as before the ECO.
 Sign-off was not run on the trial.
 
-Build 2: commit ae93170
------------------------
+Build 2: commit ae93170 (SIGNOFF FAIL by 0.3 ps of hold at FF)
+----------------------------------------------------------------
 
-Started at 01:11:04 in a new clone with an empty build folder.
+``make signoff`` ran in a new clone with an empty build folder from 01:11:04
+to 03:49:28 and ended with status 2. The GDS was written at 03:25:34,
+2 hours 14 minutes after the start.
+
+==================  =========  ================================================
+Stage               Time       Notes
+==================  =========  ================================================
+libs                2 s
+synth               179 s
+floorplan           9 s
+global_place        478 s
+stitch              7 s
+place               122 s
+cts                 1,916 s
+skew                475 s
+global_route        1,295 s
+detail_route        1,295 s    0 violations (18,488 at iteration 0)
+extract_route       26 s
+views_libs_TT       1 s
+clock_slew          35 s       worst 62.2 ps at TT, 3 pins over 56 ps
+clock_route         820 s
+extract_clock       29 s
+clock_slew_after    36 s       worst 54.6 ps
+eco_vt              85 s       one driver to SLVT for slew, 0 pins over 320 ps
+eco                 1,106 s    one driver resized for slew (below)
+finish              135 s
+gds                 12 s
+image_final         11 s
+bumps               5 s
+==================  =========  ================================================
+
+The stages add up to 8,079 s, **2 hours 15 minutes**, to the bump file.
+
+The global route's first repair round gave release 1.3's database this time
+(equal in size, 328 bytes apart, against 9.4 million for build 1's), while
+the detailed route again differed from both earlier builds (18,488 violations
+at iteration 0; 0 at the end). The swap stage took the net of build 1 under
+the limit (341.7 ps to under 320 ps with its driver in SLVT). The ECO found
+two pins over its 310 ps margin on another net, and resized its driver:
+``_090528_`` BUFx2 to BUFx3 (LVT), 311.2 to 252.9 ps on the old routes; the
+router left 19 violations at iteration 0 and 0 after the first optimization
+iteration. Sign-off's worst SS slew was then 308.9 ps (0 pins over).
+
+Sign-off, the failing group and the verdict::
+
+  FAIL  slack        34 of 36 items passed, 338 s
+          fail hold/func/FF: -0.000322 ns (at least 0), ftl_data[126] to u_intake.skid_data[94]$_DFFE_PP_/D; 1 of 20292 endpoints miss, by 0.000322 ns in all
+          fail hold/shift/FF: -0.000322 ns (at least 0), ftl_data[126] to u_intake.skid_data[94]$_DFFE_PP_/D; 1 of 20292 endpoints miss, by 0.000322 ns in all
+  SIGNOFF FAIL fcs (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other group passed: setup +12.3 ps at SS, hold +1.7 ps at SS, shift
+setup +487 ps, TT clock-pin slew 54.6 ps, IR drop 1.755% (VDD) and 1.06%
+(VSS), 58.0 mW, drc 0. The own checks all passed: rule check 0/0/0, skew
+55.6 ps (SS) and 37.5 ps (FF), SLVT 1.07%, idle power 10.40%,
+shifted-offset IR 1.56%, scan shift 16 of 16, reset X check, floorplan check.
+
+Cause and fix (commit 2959268)
+------------------------------
+
+The ECO passes hold through when its own worst hold is at least 0. Its own
+figure for the failing endpoint was +2.8 ps at FF; sign-off read -0.3 ps.
+On build 1 the same endpoint read +3.7 ps in the ECO and +1.3 ps in
+sign-off, and on release 1.3 sign-off read +0.5 ps. The flow's timing of
+this input path is 2.4 to 3.1 ps more optimistic than sign-off's, and the
+path has had 3 to 4 ps in the flow's timing on every build, so it passes or
+fails by chance. The cause of the gap (port budget from the tree's mean
+arrival, or the extraction) was not traced.
+
+The ECO now repairs hold when its worst hold is under 8 ps, to a margin of
+8 ps (``repair_timing -hold -hold_margin 8``); a worst hold under 0 is
+repaired to the flow's 15 ps as before. A trial on build 2's databases
+found 3 endpoints within the margin and inserted 2 hold buffers (worst hold
+8.4 ps in the repair's own timing); it was stopped in its detailed route
+so that the build below could use the machine.
+
+Build 2 continued at commit 2959268
+-----------------------------------
+
+The clone was fast-forwarded to 2959268 at 04:00:37 and ``make signoff``
+ran again. Only the ECO stage's script changed, so the stages up to
+``eco_vt`` were up to date and it reran the ECO, the finish, the GDS and
+sign-off on build 2's layout.

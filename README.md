@@ -12,8 +12,10 @@ of 8 dies each. It is one flat block in ASAP7 at 850 MHz (1.176 ns), with eleven
 The RTL is frozen at commit 55b1483. One unbroken `make signoff` of commit 1757560 from an empty build folder
 (`runs/release-1.4.rst`, build 1) reached the GDS in 2 hours 25 minutes but failed sign-off by 0.3 ps of slew: two
 pins at 320.3 and 320.1 ps against 320 ps at SS, on one net whose driver the flow took to SLVT but did not resize.
-The ECO now resizes such drivers on the extracted routes with a 10 ps margin (commit ae93170); a second unbroken
-build of that commit was started and has not ended as of this commit. The signed-off layout is release 1.3's (`runs/release-1.3.rst`): `make signoff`
+The ECO now resizes such drivers on the extracted routes with a 10 ps margin (commit ae93170). A second unbroken
+build, of ae93170, reached the GDS in 2 hours 15 minutes and failed sign-off by 0.3 ps of hold at FF on one input
+path that the flow read at +2.8 ps; the ECO now repairs hold to an 8 ps margin (commit 2959268), and build 2 was
+continued at that commit (`runs/release-1.4.rst`). The signed-off layout is release 1.3's (`runs/release-1.3.rst`): `make signoff`
 from an empty build folder, with the clock repair stage of commit c3b1153; the build of commit 235f670 is the same.
 Its stages took 2 hours 1 minute to the GDS on this machine, within the five-hour bound. The run was not a single
 unbroken command: the detailed route ran first, the clone then moved to the commits that add the clock repair
@@ -77,8 +79,11 @@ Open:
   inputs at SS, since the view generator leaves the derates out (without derates they agree within 0.05 ps), and
   up to 29.6 ps at the outputs' hold, since a view keeps the latest clock-to-output only (release 1.3's read-back).
 * Hold at FF has 0.5 ps of margin on release 1.3 (1.3 ps on release 1.4's build 1).
-* No single unbroken `make signoff` has yet passed: build 1 of release 1.4 failed sign-off's SS slew by 0.3 ps;
-  build 2, with the ECO's driver resizing, was running when this was written.
+* No single unbroken `make signoff` has yet passed: build 1 of release 1.4 failed sign-off's SS slew by 0.3 ps,
+  build 2 (with the ECO's driver resizing) its FF hold by 0.3 ps. The ECO's hold margin of commit 2959268 has not
+  been judged by an unbroken build.
+* The flow reads the FF hold of the input path `ftl_data[126]` to `u_intake.skid_data[94]` 2.4 to 3.1 ps better
+  than sign-off (release 1.4, builds 1 and 2); the cause was not traced.
 * The same commit does not build the same layout twice: release 1.4's build 1 of a commit whose stages are
   those of release 1.3 matched it up to the tree, then differed from the global route's first repair round on
   (18,383 against 18,505 router violations at iteration 0, 61.6 against 62.2 ps at the worst TT clock pin).
