@@ -341,5 +341,5 @@ case as found there, the fix and the run that judged it.
        3.1 ps better than sign-off; the cause was not traced.
      - moderate
      - The ECO repairs hold when its worst hold is under 8 ps, to an 8 ps margin.
-     - Trial on build 2's databases: 3 endpoints, 2 hold buffers. Judged by build 2 continued at 2959268
-       (``runs/release-1.4.rst``); an unbroken build of that commit has not run. Open.
+     - Build 2 continued at 2959268 (``runs/release-1.4.rst``): 3 endpoints, 2 hold buffers, sign-off hold
+       +5.2 ps at FF and SIGNOFF PASS. An unbroken build of that commit has not run. Open.

@@ -192,3 +192,66 @@ The clone was fast-forwarded to 2959268 at 04:00:37 and ``make signoff``
 ran again. Only the ECO stage's script changed, so the stages up to
 ``eco_vt`` were up to date and it reran the ECO, the finish, the GDS and
 sign-off on build 2's layout.
+
+``make signoff`` at 2959268 ended with status 0 at 04:47:36. The ECO took
+1,274 s: the same slew resizing, then 3 endpoints within the 8 ps hold
+margin and 2 hold buffers (``RSZ-0032``); the router left 25 violations at
+iteration 0 and 0 after the first optimization iteration. The finish
+stage's own figures: setup +12.3 ps at SS, hold +20.9 ps at SS and +8.4 ps
+at FF. finish 153 s, gds 18 s.
+
+Sign-off (``signoff run signoff/fcs.toml --out build/signoff/fcs-full -j 8
+--record``)::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  PASS  size         2 of 2 items passed, 29 s
+  PASS  structure    7 of 7 items passed, 35 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  design       14 of 14 items passed, 75 s
+  PASS  crossings    6 of 6 items passed, 96 s
+  PASS  equiv        6 of 6 items passed, 154 s
+  PASS  placement    4 of 4 items passed, 287 s
+  PASS  lvs          7 of 7 items passed, 382 s
+  PASS  coverage     3 of 3 items passed, 410 s
+  PASS  parasitics   3 of 3 items passed, 438 s
+  PASS  electrical   13 of 13 items passed, 438 s
+  PASS  slack        36 of 36 items passed, 439 s
+  PASS  corners      11 of 11 items passed, 439 s
+  PASS  grid         7 of 7 items passed, 446 s
+  PASS  bench        16 of 16 items passed, 499 s
+  PASS  power        4 of 4 items passed, 800 s
+  PASS  macros       11 of 11 items passed, 802 s
+  PASS  rtl          6 of 6 items passed, 874 s
+  PASS  routing      6 of 6 items passed, 1067 s
+  PASS  gatesim      24 of 24 items passed, 1083 s
+  PASS  ir           2 of 2 items passed, 1141 s
+  PASS  constrained  19 of 19 items passed, 1158 s
+  PASS  clocks       16 of 16 items passed, 1158 s
+  PASS  exceptions   3 of 3 items passed, 1158 s
+  PASS  sdc          23 of 23 items passed, 1159 s
+  PASS  drc          3 of 3 items passed, 1190 s
+  PASS  mutants      2 of 2 items passed, 1323 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        4 of 4 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       19 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS fcs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures: setup +12.3 ps at SS; hold +15.1 ps at SS and +5.2 ps at FF, both
+now at ``iss_credit[1]`` to ``u_status.credit_pulse[1]``; shift setup +487
+ps; TT clock-pin slew 54.6 ps; worst SS slew 308.9 ps; IR drop 1.755% (VDD)
+and 1.06% (VSS); 58.0 mW; drc 0. The own checks all passed: rule check
+0/0/0, skew 55.6 ps (SS) and 37.5 ps (FF), SLVT 1.07% (848 of 79,329),
+idle power 10.40%, shifted-offset IR 1.56%, scan shift 16 of 16, reset X
+check, floorplan check. ``runs/signoff.csv`` holds this run's figures; the
+layout picture is ``runs/release-1.4_layout.png`` and the ECO's resizing
+report ``runs/release-1.4_eco_resized.txt``.
+
+This is a signed-off layout of commit 2959268, but like release 1.3 it is not
+one unbroken command: the stages up to ``eco_vt`` ran at ae93170, whose
+inputs to them are the same. An unbroken ``make signoff`` of 2959268 has not
+run; with the build-to-build differences seen here, its hold and slew
+margins are what that run would judge.
+

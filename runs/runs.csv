@@ -48,3 +48,4 @@ release-1.2,"make signoff from an empty build folder on 0f34640 (trunk spread wi
 release-1.3,"make signoff from an empty build folder (detailed route on 9284721, then the clock repair stage of c3b1153; first repair version replaced in the same build); sign-off run again at 235f670 without pending rows",signoff,+11.0,0.0,+0.5 (FF),0,0,,79327,"to GDS 7,232 s (2 h 1 min) on the replaced machine; cts 1,865, global route 1,521, detailed route 1,417, clock_route 668 s; clock slew 62.2 to 54.3 ps at TT; trunk 29 to 0 shapes; verdict in runs/release-1.3.rst"
 release-1.4 build 1,"one unbroken make signoff from an empty build folder on 1757560; nothing beside it",signoff,+15.7,0.0,+1.3 (FF),0,0,,79327,"to GDS 8,689 s (2 h 25 min); cts 2,143, global route 1,609, detailed route 1,242, clock_route 1,192, eco 622 s; SIGNOFF FAIL (electrical: 2 pins 320.3 and 320.1 ps against 320 ps slew at SS); verdict in runs/release-1.4.rst"
 release-1.4 build 2,"one unbroken make signoff from an empty build folder on ae93170 (ECO driver resizing); nothing beside it",signoff,+12.3,0.0,-0.3 (FF),0,0,,79327,"to GDS 8,079 s (2 h 15 min); cts 1,916, global route 1,295, detailed route 1,295, clock_route 820, eco 1,106 s; SIGNOFF FAIL (slack: hold -0.3 ps at FF on ftl_data[126], flow read +2.8 ps); verdict in runs/release-1.4.rst"
+release-1.4 build 2 continued,"build 2 continued at 2959268 (ECO hold margin of 8 ps): ECO, finish, GDS and sign-off again",signoff,+12.3,0.0,+5.2 (FF),0,0,,79329,"eco 1,274 s, finish 153 s; 2 hold buffers; SIGNOFF PASS (28 passed), every own check PASS; verdict in runs/release-1.4.rst"

@@ -15,7 +15,10 @@ pins at 320.3 and 320.1 ps against 320 ps at SS, on one net whose driver the flo
 The ECO now resizes such drivers on the extracted routes with a 10 ps margin (commit ae93170). A second unbroken
 build, of ae93170, reached the GDS in 2 hours 15 minutes and failed sign-off by 0.3 ps of hold at FF on one input
 path that the flow read at +2.8 ps; the ECO now repairs hold to an 8 ps margin (commit 2959268), and build 2 was
-continued at that commit (`runs/release-1.4.rst`). The signed-off layout is release 1.3's (`runs/release-1.3.rst`): `make signoff`
+continued at that commit: `SIGNOFF PASS fcs: 28 passed`, every own check passing, setup +12.3 ps at SS, hold
++5.2 ps at FF (`runs/release-1.4.rst`; `runs/signoff.csv` holds that run's figures). Like release 1.3's, that
+build is not one unbroken command (the stages up to the threshold-voltage swap ran at ae93170). The table below
+is release 1.3's (`runs/release-1.3.rst`): `make signoff`
 from an empty build folder, with the clock repair stage of commit c3b1153; the build of commit 235f670 is the same.
 Its stages took 2 hours 1 minute to the GDS on this machine, within the five-hour bound. The run was not a single
 unbroken command: the detailed route ran first, the clone then moved to the commits that add the clock repair
@@ -30,7 +33,7 @@ shift 16 of 16 chains; reset X check; floorplan check. No item is pending: the `
 with its last two rows, under which nothing failed any more.
 
 The table is from release 1.3 (sign-off and the own checks of the `make signoff` run at 235f670, on the layout
-built at c3b1153) unless a row names another run; `runs/signoff.csv` holds sign-off's figures of that run.
+built at c3b1153) unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -80,8 +83,8 @@ Open:
   up to 29.6 ps at the outputs' hold, since a view keeps the latest clock-to-output only (release 1.3's read-back).
 * Hold at FF has 0.5 ps of margin on release 1.3 (1.3 ps on release 1.4's build 1).
 * No single unbroken `make signoff` has yet passed: build 1 of release 1.4 failed sign-off's SS slew by 0.3 ps,
-  build 2 (with the ECO's driver resizing) its FF hold by 0.3 ps. The ECO's hold margin of commit 2959268 has not
-  been judged by an unbroken build.
+  build 2 (with the ECO's driver resizing) its FF hold by 0.3 ps. The ECO's hold margin of commit 2959268 passed
+  sign-off on build 2's layout (hold +5.2 ps at FF) but has not been judged by an unbroken build.
 * The flow reads the FF hold of the input path `ftl_data[126]` to `u_intake.skid_data[94]` 2.4 to 3.1 ps better
   than sign-off (release 1.4, builds 1 and 2); the cause was not traced.
 * The same commit does not build the same layout twice: release 1.4's build 1 of a commit whose stages are
