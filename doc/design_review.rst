@@ -343,3 +343,18 @@ case as found there, the fix and the run that judged it.
      - The ECO repairs hold when its worst hold is under 8 ps, to an 8 ps margin.
      - Build 2 continued at 2959268 (``runs/release-1.4.rst``): 3 endpoints, 2 hold buffers, sign-off hold
        +5.2 ps at FF and SIGNOFF PASS. An unbroken build of that commit has not run. Open.
+   * - C13
+     - The flow reads every input path's hold and setup against another register than sign-off does. The SDC
+       counts the port budgets from the register nearest the mean clock arrival, picked when the SDC is read. The
+       timing ECOs read the SDC before the extracted routes, so they picked it on cell delays alone and as a
+       compromise between SS and FF; sign-off picks it on the extracted routes at each corner alone. On build 2's
+       routed layout the ECO read ``ftl_data[126]`` to ``u_intake.skid_data[94]`` at +2.8 ps at FF, a session
+       that reads the routes first at FF alone -0.32 ps (sign-off: -0.3 ps). This is the cause of C12's gap.
+     - moderate
+     - The swap stage and the ECO read the extracted routes before the SDC; the finish stage reads the SDC after
+       its extraction. The pick stays one register for both corners in a two-corner session: on build 2's layout
+       that reads the path at +1.2 ps, 1.5 ps better than FF alone, which the 8 ps hold margin covers.
+     - Build 2's layout with the change, the swap stage to sign-off run by hand (``runs/release-1.4.rst``): the
+       ECO read +1.2 ps, inserted 3 hold buffers, and sign-off passed with hold +8.4 ps at FF (+5.2 ps without
+       the change). Sessions on the final layout of build 2 continued, the same path: +14.3 ps with the SDC first, +12.7 ps with the routes first,
+       +11.2 ps at FF alone. An unbroken build with the change has not run. Open.

@@ -1,6 +1,7 @@
 # fcs timing ECO on the routed layout
 
 set input_db 5_3_vt.odb
+set input_spef 5_2_clock.spef
 set ::clock_tree_built 1
 source [file dirname [info script]]/load.tcl
 source $flow_dir/route_settings.tcl
@@ -10,11 +11,10 @@ set block [ord::get_db_block]
 
 # Time the routed wires
 # The threshold-voltage swap changes no wire, so the routed layout's SPEF
-# holds. It is extracted in a session of its own: extraction drops the
-# router's patches from the database in memory, and route7's ECO, which
-# extracted in its own session, left its router over two million violations.
-read_spef -corner ss $build/5_2_clock.spef
-read_spef -corner ff $build/5_2_clock.spef
+# holds; load.tcl reads it before the SDC. It is extracted in a session of its
+# own: extraction drops the router's patches from the database in memory, and
+# route7's ECO, which extracted in its own session, left its router over two
+# million violations.
 set setup_wns [sta::worst_slack -max -scene ss]
 set hold_wns [expr {min([sta::worst_slack -min -scene ss], [sta::worst_slack -min -scene ff])}]
 puts "\[fcs\] before the ECO: setup wns ss [format %.1f $setup_wns] ps,\

@@ -8,6 +8,8 @@
 # shapes, so no wire changes and the extraction stays valid.
 
 set input_db 5_2_clock.odb
+# The routed wires, extracted in a session of their own, read before the SDC
+set input_spef 5_2_clock.spef
 set ::clock_tree_built 1
 source [file dirname [info script]]/load.tcl
 set reports $build/reports
@@ -16,10 +18,6 @@ set block [ord::get_db_block]
 
 set margin 5.0
 set max_rounds 10
-
-# Time the routed wires, extracted in a session of their own
-read_spef -corner ss $build/5_2_clock.spef
-read_spef -corner ff $build/5_2_clock.spef
 
 proc hold_wns {} {
   return [expr {min([sta::worst_slack -min -scene ss], [sta::worst_slack -min -scene ff])}]

@@ -3,6 +3,8 @@
 set input_db $::env(FCS_FINISH_FROM)
 # The tree is built, so the SDC propagates the clocks
 set ::clock_tree_built 1
+# The SDC is read after the extraction below
+set defer_sdc 1
 source [file dirname [info script]]/load.tcl
 set reports $build/reports
 file mkdir $reports
@@ -31,6 +33,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/6_final.spef
 read_spef -corner ss $build/6_final.spef
 read_spef -corner ff $build/6_final.spef
+read_constraints
 report_checks -path_delay max -scenes ss -group_path_count 10 -fields {slew capacitance fanout} -digits 1 \
   > $reports/final_paths.txt
 report_checks -path_delay max -scenes ss -group_path_count 20 -format end -digits 1 > $reports/final_endpoints.txt

@@ -18,13 +18,29 @@ foreach lib [concat [corner_libs FF] $macro_libs] {
 read_db [file join $build $input_db]
 
 # Functional constraints, kept in the log for the checks
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks when it is read, on the parasitics loaded then. A stage
+# that times extracted routes names them in input_spef, so that they are read
+# first and the pick is made on them, as sign-off makes it; a stage that
+# extracts in its own session sets defer_sdc and calls read_constraints after.
+# Release 1.4's ECO read the SDC before the SPEF, picked its register on cell
+# delays alone, and read one FF hold path 3.2 ps better than sign-off.
 set sdc_file $root/constraints/fcs_func.sdc
 if {[info exists ::env(FCS_SDC)]} {
   set sdc_file $::env(FCS_SDC)
 }
-utl::teeStringBegin
-read_sdc $sdc_file
-set sdc_log [utl::teeStringEnd]
+proc read_constraints {} {
+  utl::teeStringBegin
+  read_sdc $::sdc_file
+  set ::sdc_log [utl::teeStringEnd]
+}
+if {[info exists input_spef]} {
+  read_spef -corner ss [file join $build $input_spef]
+  read_spef -corner ff [file join $build $input_spef]
+}
+if {![info exists defer_sdc] || !$defer_sdc} {
+  read_constraints
+}
 
 # Parasitics and layers
 source $platform_dir/setRC.tcl

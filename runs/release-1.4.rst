@@ -255,3 +255,59 @@ inputs to them are the same. An unbroken ``make signoff`` of 2959268 has not
 run; with the build-to-build differences seen here, its hold and slew
 margins are what that run would judge.
 
+
+The flow's hold reading of the input path (design review C13)
+-------------------------------------------------------------
+
+The SDC counts every port budget from the register nearest the mean clock
+arrival, which it picks when it is read, on the parasitics loaded at that
+moment. Sign-off reads the extracted routes first and picks the register
+at each corner alone (FF: ``u_coalesce.table_data[42]``). The swap stage
+and the ECO read the SDC before the extracted routes, so they picked it on
+cell delays alone and as one register for SS and FF together
+(``g_channel[13].u_channel.entry_die[3][0]``). Sessions on build 2's
+routed layout (``5_2_clock.odb`` with its SPEF), timing the hold of
+``ftl_data[126]`` to ``u_intake.skid_data[94]`` at FF:
+
+====================================  ===========  ==============================
+Session                               FF hold      Register picked
+====================================  ===========  ==============================
+SDC, then SPEF; SS and FF (the flow)  +2.83 ps     ``entry_die[3][0]``
+SPEF, then SDC; SS and FF             +1.18 ps     ``entry_starved[10]``
+SPEF, then SDC; FF alone              -0.32 ps     ``table_data[42]``
+sign-off (build 2)                    -0.3 ps      ``table_data[42]``
+====================================  ===========  ==============================
+
+On the final layout of build 2 continued the same three sessions read the
+path at +14.3, +12.7 and +11.2 ps, and the worst FF hold at +8.4, +6.7 and
++5.2 ps; sign-off read +5.2 ps. The session at FF alone gives sign-off's
+figures, so the pick of the register is the whole of the gap that C12
+names.
+
+The change: ``flow/load.tcl`` reads the SPEF that a stage names before the
+SDC, the swap stage and the ECO name the routed layout's, and the finish
+stage reads the SDC after its own extraction. A two-corner session still
+picks one register for both corners, which read the path 1.5 ps better
+than FF alone on build 2's layout; the ECO's 8 ps hold margin covers that.
+
+Trial on build 2's layout: the clone of build 2, with the change, ran the
+swap stage, the ECO, the finish, the GDS and the bump file by hand (the
+change is in ``flow/load.tcl``, which every stage from the global placement
+reads, so ``make`` would have rebuilt from there), beside build 3's
+synthesis to clock tree stages, 05:14 to 05:41:
+
+* eco_vt 113 s: worst hold at FF +1.2 ps before and after (+2.8 ps without
+  the change); 1 driver to SLVT for slew, as before.
+* eco 1,276 s: 1 driver resized for slew, 4 hold endpoints, 3 hold buffers.
+* finish 167 s: setup +12.3 ps at SS, hold +21.8 ps at SS and +9.9 ps at FF.
+
+Sign-off on that layout (``signoff run signoff/fcs.toml --out <own folder>
+-j 6``, 05:41 to 06:12)::
+
+  SIGNOFF PASS fcs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup +12.3 ps at SS; hold +8.4 ps at FF (``iss_credit[6]`` to
+``u_status.credit_pulse[6]``) and +19.6 ps at SS; shift setup +487 ps;
+58.0 mW. The flow's own final figures read FF hold 1.5 ps and SS hold
+2.2 ps better than sign-off. This trial is not a build: an unbroken
+``make signoff`` with the change is what judges it.

@@ -85,8 +85,12 @@ Open:
 * No single unbroken `make signoff` has yet passed: build 1 of release 1.4 failed sign-off's SS slew by 0.3 ps,
   build 2 (with the ECO's driver resizing) its FF hold by 0.3 ps. The ECO's hold margin of commit 2959268 passed
   sign-off on build 2's layout (hold +5.2 ps at FF) but has not been judged by an unbroken build.
-* The flow reads the FF hold of the input path `ftl_data[126]` to `u_intake.skid_data[94]` 2.4 to 3.1 ps better
-  than sign-off (release 1.4, builds 1 and 2); the cause was not traced.
+* The flow read the FF hold of the input path `ftl_data[126]` to `u_intake.skid_data[94]` 2.4 to 3.1 ps better
+  than sign-off (release 1.4, builds 1 and 2). The cause is traced (design review C13): the SDC picks the register
+  that the port budgets count from when it is read, and the timing ECOs read it before the extracted routes. The
+  swap stage and the ECO now read the routes first; a two-corner session still picks one register for SS and FF,
+  which read that path 1.5 ps better than sign-off on build 2's layout. A trial on build 2's layout passed
+  sign-off with hold +8.4 ps at FF; an unbroken build with the change has not run.
 * The same commit does not build the same layout twice: release 1.4's build 1 of a commit whose stages are
   those of release 1.3 matched it up to the tree, then differed from the global route's first repair round on
   (18,383 against 18,505 router violations at iteration 0, 61.6 against 62.2 ps at the worst TT clock pin).
