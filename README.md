@@ -91,9 +91,13 @@ Open:
   swap stage and the ECO now read the routes first; a two-corner session still picks one register for SS and FF,
   which read that path 1.5 ps better than sign-off on build 2's layout. A trial on build 2's layout passed
   sign-off with hold +8.4 ps at FF; an unbroken build with the change has not run.
-* The same commit does not build the same layout twice: release 1.4's build 1 of a commit whose stages are
-  those of release 1.3 matched it up to the tree, then differed from the global route's first repair round on
-  (18,383 against 18,505 router violations at iteration 0, 61.6 against 62.2 ps at the worst TT clock pin).
+* The same commit does not build the same layout twice. Release 1.3's build and release 1.4's builds 1 to 3 wrote
+  the same bytes up to the clock tree (`4_0_tree.odb`) and differ from the tree stage's output on; the first line
+  of their logs that differs is OpenROAD's `optimize_mirroring` after the hold repair's legalization, which
+  mirrored 31,237, 31,238 and 31,240 instances from the same legalized placement at the same thread count.
+  OpenROAD's change "dpl: make optimize_mirroring deterministic" (June 2026) addresses this; on the installed
+  OpenROAD 26Q2 the counts differ. Dropping the call (1.7% of wire length at that step) was not tried, and whether
+  the later stages repeat on equal inputs was not tested.
 
 ## Release 1.3
 
@@ -115,7 +119,8 @@ timing at every corner (views4's cause). `signoff run --release` was not run. Th
 
 ## Release 1.1
 
-Release 1.1 is commit a56eadb, tagged `v1.1`. **It is not signed off**: sign-off said SIGNOFF PASS on its layout
+Release 1.1 is commit a56eadb, tagged `v1.1`; neither that commit nor the tag is in this repository's history, so
+the record is what remains of it. **It is not signed off**: sign-off said SIGNOFF PASS on its layout
 (setup +13.0 ps at SS, hold +2.8 ps, skew 57.7 ps, 58.0 mW), but the project's rule check fails with 100 clock
 trunk segments off M6/M7, the build was stopped in its cell ECO once and resumed, and its stage time to the GDS
 (about 5 hours 24 minutes) is over the five-hour bound. `signoff run --release` was not run. The record is
@@ -123,7 +128,8 @@ trunk segments off M6/M7, the build was stopped in its cell ECO once and resumed
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`, whose build files are those of commit 561b19e. It is **not signed off**:
+Release 1.0 is the commit tagged `v1.0`, whose build files are those of commit 561b19e; the tag is not in this
+repository. It is **not signed off**:
 `signoff run signoff/fcs.toml` on its layout said `SIGNOFF FAIL` with record failed and routing, drc, lvs, slack
 and electrical open. Its layout is route6, a one-iteration route with 19,667 router violations, so its GDS is not
 for tape-out. The views of route6 were built by `make views-only` and read back (views3). The record is
