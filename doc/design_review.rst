@@ -342,7 +342,8 @@ case as found there, the fix and the run that judged it.
      - moderate
      - The ECO repairs hold when its worst hold is under 8 ps, to an 8 ps margin.
      - Build 2 continued at 2959268 (``runs/release-1.4.rst``): 3 endpoints, 2 hold buffers, sign-off hold
-       +5.2 ps at FF and SIGNOFF PASS. An unbroken build of that commit has not run. Open.
+       +5.2 ps at FF and SIGNOFF PASS. Build 3, one unbroken ``make signoff`` of 97bf103 (2959268's flow): 3
+       endpoints, 2 hold buffers, sign-off hold +6.2 ps at FF and SIGNOFF PASS. Closed; C13 traces the gap.
    * - C13
      - The flow reads every input path's hold and setup against another register than sign-off does. The SDC
        counts the port budgets from the register nearest the mean clock arrival, picked when the SDC is read. The

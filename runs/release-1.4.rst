@@ -6,9 +6,11 @@ detailed route ran at one commit and the clock repair was added after it).
 This record holds the single-command builds that followed: each a fresh
 clone beside the project's working folder, with ``build`` a link to an empty
 cache folder, started with ``make signoff`` and left alone to its end.
-Nothing else ran on the machine beside them except the short ECO trial below
-(12 threads, during the second build's synthesis and placement). The flow
-ran on 8 threads and the detailed router on 12, as the Makefile pins them.
+Nothing else ran on the machine beside builds 1 and 2 except the short ECO
+trial below (12 threads, during the second build's synthesis and
+placement); build 3 shared it with the reference-register trial and with
+the next release's first build, as its section says. The flow ran on 8
+threads and the detailed router on 12, as the Makefile pins them.
 
 Build 1: commit 1757560 (SIGNOFF FAIL by 0.3 ps of slew)
 ---------------------------------------------------------
@@ -255,6 +257,112 @@ inputs to them are the same. An unbroken ``make signoff`` of 2959268 has not
 run; with the build-to-build differences seen here, its hold and slew
 margins are what that run would judge.
 
+
+Build 3: commit 97bf103 (SIGNOFF PASS)
+--------------------------------------
+
+Commit 97bf103 has the flow of 2959268 (the commits between add records
+only). A fresh clone, ``build`` a link to an empty cache folder, ``make
+signoff`` started at 05:01:09 and left alone to its end. It ended with
+status 0 at 08:05:23; the GDS was written at 07:39:09, 2 hours 38 minutes
+after the start. Other runs shared the machine: the reference-register
+trial below (05:14 to 06:12: 8 and 12 threads, then sign-off on 6 jobs)
+and the first build of release 1.5 from 06:14 on (8 and 12 threads), whose
+detailed route began after this build's ECO. The stage times are longer
+than build 2's for that reason (8,079 s to the GDS there).
+
+==================  =========  ================================================
+Stage               Time       Notes
+==================  =========  ================================================
+libs                2 s
+synth               197 s
+floorplan           10 s
+global_place        599 s
+stitch              12 s
+place               138 s
+cts                 2,289 s    ``optimize_mirroring``: 31,240 instances
+skew                634 s
+global_route        1,682 s    round 2 kept: setup -7.9 ps at SS
+detail_route        1,520 s    18,505 violations at iteration 0, 0 at the end
+extract_route       29 s
+clock_slew          34 s       worst TT clock pin 62.2 ps, 3 over 56 ps
+clock_route         774 s      1 leaf net and 6 trunk nets routed again
+extract_clock       28 s
+clock_slew_after    32 s       worst TT clock pin 54.3 ps, 0 over 56 ps
+eco_vt              95 s       1 driver to SLVT for slew
+eco                 1,255 s    1 driver resized, 3 hold endpoints, 2 buffers
+finish              129 s
+gds                 15 s
+bumps               6 s
+==================  =========  ================================================
+
+The stages add up to 9,475 s to the GDS. The ECO resized ``_067764_``
+(BUFx2 SLVT to BUFx3 SLVT, 318.4 to 254.2 ps), the driver of build 1's
+failing net, and found 3 endpoints within its 8 ps hold margin (worst hold
++3.3 ps at FF in its own timing). The finish stage's own figures: setup
++11.0 ps at SS, hold +21.2 ps at SS and +9.0 ps at FF.
+
+Build 3's global and detailed routes (``5_1_grt.odb``, ``5_2_route.odb``)
+are the same bytes as release 1.3's, though its tree-stage output is not;
+builds 1 and 2 wrote other routes. Its layout is thus release 1.3's up to
+the clock repair, with the ECO of 2959268 on it.
+
+Sign-off (``signoff run signoff/fcs.toml --out build/signoff/fcs-full -j 8
+--record``, from ``make signoff``)::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  PASS  size         2 of 2 items passed, 26 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  structure    7 of 7 items passed, 36 s
+  PASS  design       14 of 14 items passed, 52 s
+  PASS  placement    4 of 4 items passed, 53 s
+  PASS  crossings    6 of 6 items passed, 82 s
+  PASS  grid         7 of 7 items passed, 105 s
+  PASS  equiv        6 of 6 items passed, 210 s
+  PASS  bench        16 of 16 items passed, 236 s
+  PASS  coverage     3 of 3 items passed, 252 s
+  PASS  lvs          7 of 7 items passed, 327 s
+  PASS  macros       11 of 11 items passed, 362 s
+  PASS  electrical   13 of 13 items passed, 363 s
+  PASS  parasitics   3 of 3 items passed, 366 s
+  PASS  corners      11 of 11 items passed, 367 s
+  PASS  slack        36 of 36 items passed, 367 s
+  PASS  power        4 of 4 items passed, 606 s
+  PASS  rtl          6 of 6 items passed, 824 s
+  PASS  ir           2 of 2 items passed, 917 s
+  PASS  gatesim      24 of 24 items passed, 1140 s
+  PASS  exceptions   3 of 3 items passed, 1254 s
+  PASS  constrained  19 of 19 items passed, 1254 s
+  PASS  clocks       16 of 16 items passed, 1254 s
+  PASS  sdc          23 of 23 items passed, 1255 s
+  PASS  drc          3 of 3 items passed, 1353 s
+  PASS  routing      6 of 6 items passed, 1385 s
+  PASS  mutants      2 of 2 items passed, 1531 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        4 of 4 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       19 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS fcs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures: setup +11.0 ps at SS (``u_intake.in_data[91]`` to ``_125110_/ENA``);
+hold +6.2 ps at FF and +15.4 ps at SS, both at ``iss_credit[1]`` to
+``u_status.credit_pulse[1]``; shift setup +487 ps; TT clock-pin slew
+54.3 ps (0 of 9,361 pins over 60 ps); worst SS slew 305.2 ps, 0 pins over
+320 ps; IR drop 1.755% (VDD) and 1.06% (VSS); 58.0 mW; 0 of 79,811 signal
+nets open, 0 shorts, drc 0. The own checks of the same run all passed:
+rule check 0 trunk segments off M6/M7, 0 unpadded pin-dense instances, 0
+shapes on reserved tracks; clock skew 55.3 ps (SS) and 37.2 ps (FF); SLVT
+1.07% (848 of 79,329); idle power 10.40%; shifted-offset IR 1.56% (10.90
+mV on VSS); scan shift 16 of 16 chains; reset X check; floorplan check 33
+of 33. ``runs/signoff.csv`` holds this run's figures; the layout picture
+``runs/release-1.4_layout.png`` and the ECO's resizing report
+``runs/release-1.4_eco_resized.txt`` are this build's.
+
+This is the first unbroken ``make signoff`` from an empty build folder that
+passed sign-off. The FF hold margin that the ECO's 8 ps repair left is
+6.2 ps in sign-off; the flow's finish stage read 9.0 ps (C13's gap).
 
 The flow's hold reading of the input path (design review C13)
 -------------------------------------------------------------

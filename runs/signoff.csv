@@ -10,11 +10,11 @@ fcs,core_area_um2,31249
 fcs,die_area_um2,32805
 fcs,excepted_endpoints,754
 fcs,exceptions,15
-fcs,hold_slack_ns,0.005204
+fcs,hold_slack_ns,0.006239
 fcs,max_delays_ns,1.176
 fcs,period_ns,1.176
-fcs,power_mw,58.0364
-fcs,setup_slack_ns,0.012342
+fcs,power_mw,58.0363
+fcs,setup_slack_ns,0.011029
 fcs,synth_cells,68688
 fcs,timed_endpoints,41000
-fcs,wire_length_um,544359
+fcs,wire_length_um,544335
