@@ -358,4 +358,6 @@ case as found there, the fix and the run that judged it.
      - Build 2's layout with the change, the swap stage to sign-off run by hand (``runs/release-1.4.rst``): the
        ECO read +1.2 ps, inserted 3 hold buffers, and sign-off passed with hold +8.4 ps at FF (+5.2 ps without
        the change). Sessions on the final layout of build 2 continued, the same path: +14.3 ps with the SDC first, +12.7 ps with the routes first,
-       +11.2 ps at FF alone. An unbroken build with the change has not run. Open.
+       +11.2 ps at FF alone. Release-1.5, one unbroken ``make signoff`` of d347633: the ECO read +1.8 ps at FF
+       and inserted 3 hold buffers; the finish stage read the worst FF hold at +10.1 ps, sign-off +9.7 ps, and
+       SIGNOFF PASS. Closed.

@@ -5,57 +5,55 @@ and 4 KB write units from the FTL engine, collects writes per die into four-plan
 writes through per-channel queues, and issues read, program, suspend and resume commands to 16 channel sequencers
 of 8 dies each. It is one flat block in ASAP7 at 850 MHz (1.176 ns), with eleven SRAM macros.
 
-![Routed layout of release 1.4 (build 3), M2 to M7](runs/release-1.4_layout.png)
+![Routed layout of release 1.5, M2 to M7](runs/release-1.5_layout.png)
 
 ## Status
 
-The RTL is frozen at commit 55b1483. **Release 1.4 is signed off**: one unbroken `make signoff` of commit 97bf103
-from an empty build folder in a fresh clone (`runs/release-1.4.rst`, build 3) reached the GDS in 2 hours 38 minutes
-and ended with status 0:
+The RTL is frozen at commit 55b1483. **Release 1.5 is signed off**: one unbroken `make signoff` of commit d347633
+from an empty build folder in a fresh clone (`runs/release-1.5.rst`, build 1) reached the GDS in 2 hours 56 minutes,
+on a machine shared with other runs, and ended with status 0:
 
     SIGNOFF PASS fcs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Every own check of the same run passed: rule check 0 trunk segments off M6/M7, 0 unpadded pin-dense cells, 0 shapes
-on reserved M7 tracks; clock skew 55.3 ps; SLVT 1.07%; idle power 10.40%; shifted-offset IR 1.56%; scan shift 16
-of 16 chains; reset X check; floorplan check. `runs/signoff.csv` holds that run's figures. The two unbroken builds
-before it missed by 0.3 ps each (SS slew, then FF hold); the ECO's driver resizing (ae93170) and its 8 ps hold
-margin (2959268) fixed those causes, and build 3 is the first unbroken command that passed. Commit 97bf103's flow
-is 2959268's. No item is pending.
+on reserved M7 tracks; clock skew 55.1 ps; SLVT 1.07%; idle power 10.40%; shifted-offset IR 1.56%; scan shift 16
+of 16 chains; reset X check; floorplan check. `runs/signoff.csv` holds that run's figures. No item is pending.
 
-Later commits change the flow after that release: the swap stage and the ECO read the extracted routes before the
-SDC (design review C13), which a trial on release 1.4's build 2 layout passed sign-off with (hold +8.4 ps at FF).
-An unbroken build of that change is the next record; until it passes, release 1.4 (97bf103) is the signed-off
-state.
+Release 1.4 (97bf103, `runs/release-1.4.rst`, build 3) was the first unbroken `make signoff` that passed (setup
++11.0 ps, hold +6.2 ps at FF). Release 1.5 adds one flow change: the swap stage and the ECO read the extracted
+routes before the SDC, so the register that the port budgets count from is picked on the routes as sign-off picks
+it (design review C13). The flow's worst FF hold now reads 0.4 ps from sign-off's (10.1 against 9.7 ps), where
+release 1.4 read 2.8 ps better than sign-off. The commits after d347633 change documents only.
 
-The table is from release 1.4's build 3 (sign-off and the own checks of that `make signoff` run at 97bf103) unless
+The table is from release 1.5's build 1 (sign-off and the own checks of that `make signoff` run at d347633) unless
 a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | func: setup +11.0 ps at SS on the extracted routes; shift: setup +487 ps (sign-off) | release-1.4 build 3 |
-| Hold | met at SS and FF | func and shift: +15.4 ps at SS, +6.2 ps at FF (sign-off) | release-1.4 build 3 |
-| Clock-pin slew at TT | at most 60 ps | 54.3 ps, 0 of 9,361 pins over (sign-off clocks) | release-1.4 build 3 |
-| Reads issued | one every 2 cycles or faster (`cycles_per_read` at most 2.0) | 1.25 (the bench passes) | release-1.4 build 3 |
-| Idle read latency | at most 8 cycles | 5 (the bench passes) | release-1.4 build 3 |
-| Size | about 50,000 placed cells, eleven SRAMs | 68,688 cells after synthesis, 79,329 placed cells after the tree, repairs and ECOs, 8 + 3 SRAMs | release-1.4 build 3 |
+| Clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | func: setup +15.6 ps at SS on the extracted routes; shift: setup +485 ps (sign-off) | release-1.5 |
+| Hold | met at SS and FF | func and shift: +19.0 ps at SS, +9.7 ps at FF (sign-off) | release-1.5 |
+| Clock-pin slew at TT | at most 60 ps | 53.7 ps, 0 of 9,361 pins over (sign-off clocks) | release-1.5 |
+| Reads issued | one every 2 cycles or faster (`cycles_per_read` at most 2.0) | 1.25 (the bench passes) | release-1.5 |
+| Idle read latency | at most 8 cycles | 5 (the bench passes) | release-1.5 |
+| Size | about 50,000 placed cells, eleven SRAMs | 68,688 cells after synthesis, 79,330 placed cells after the tree, repairs and ECOs, 8 + 3 SRAMs | release-1.5 |
 | Macro area | at least 6,700 um2 | 6,701.4 um2 | release-1.3 |
-| Outline | 1.25:1, 52% starting utilisation | 202.5 x 162.0 um die (32,805 um2); 52.8% with padding at placement (floorplan check, release-1.4 build 3), 55.2% after the tree and repairs (release-1.3) | release-1.4 build 3 |
-| SLVT share | at most 32% of instances | 1.07% (848 of 79,329), SLVT script | release-1.4 build 3 |
-| Skew in `clk` | at most 80 ps | 55.3 ps at SS and 37.2 ps at FF on the extracted routes, skew script | release-1.4 build 3 |
-| Routing | no overflow, no DRC marker | detailed route, clock repair and ECO: 0 router violations; sign-off: 0 drc, 0 opens, 0 shorts | release-1.4 build 3 |
-| Idle power | at most 15% of full load | 10.40% on the routed netlist with extracted parasitics, idle-power script | release-1.4 build 3 |
-| Static IR drop | at most 2% per rail | nominal offset 1.755% (12.3 mV on VDD, sign-off ir, at 58.0 mW); shifted offset 1.56% (10.90 mV on VSS), IR script | release-1.4 build 3 |
-| Manufacturability rule check | zero of each kind | 0 trunk segments off M6/M7; 0 unpadded pin-dense cells; 0 shapes on reserved M7 tracks | release-1.4 build 3 |
-| Bench | 12 runs pass | 16 of 16 bench items; gate-level on the routed netlist passes (sign-off gatesim, 24 of 24) | release-1.4 build 3 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.75% of branches | release-1.4 build 3 |
-| Mutants | 26 of 30, 14 of 20 in control | 96.7% (29 of 30) and 100% (20 of 20) | release-1.4 build 3 |
+| Outline | 1.25:1, 52% starting utilisation | 202.5 x 162.0 um die (32,805 um2); 52.8% with padding at placement (floorplan check), 55.2% after the tree and repairs (release-1.3) | release-1.5 |
+| SLVT share | at most 32% of instances | 1.07% (848 of 79,330), SLVT script | release-1.5 |
+| Skew in `clk` | at most 80 ps | 55.1 ps at SS and 37.2 ps at FF on the extracted routes, skew script | release-1.5 |
+| Routing | no overflow, no DRC marker | detailed route, clock repair and ECO: 0 router violations; sign-off: 0 drc, 0 opens, 0 shorts | release-1.5 |
+| Idle power | at most 15% of full load | 10.40% on the routed netlist with extracted parasitics, idle-power script | release-1.5 |
+| Static IR drop | at most 2% per rail | nominal offset 1.755% (12.3 mV on VDD, sign-off ir, at 58.0 mW); shifted offset 1.56% (10.90 mV on VSS), IR script | release-1.5 |
+| Manufacturability rule check | zero of each kind | 0 trunk segments off M6/M7; 0 unpadded pin-dense cells; 0 shapes on reserved M7 tracks | release-1.5 |
+| Bench | 12 runs pass | 16 of 16 bench items; gate-level on the routed netlist passes (sign-off gatesim, 24 of 24) | release-1.5 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.75% of branches | release-1.5 |
+| Mutants | 26 of 30, 14 of 20 in control | 96.7% (29 of 30) and 100% (20 of 20) | release-1.5 |
 
 ## Closed and open
 
 Closed: specification, models, reference model, full RTL and bench, constraints for both modes, the flow from
 synthesis to GDS with a finished route, the hand-off views with their LEF and GDS read-back (release 1.3), every
-sign-off group and every own check on release 1.4, and one unbroken `make signoff` from an empty build folder that
-passes (release 1.4, build 3).
+sign-off group and every own check on releases 1.4 and 1.5, each from one unbroken `make signoff` from an empty
+build folder, and the flow's reading of the port budgets' reference register (release 1.5).
 
 Changed for closure in release 1.3 (commits 8dd8a9f and c3b1153), judged by its run:
 
@@ -77,23 +75,26 @@ Open:
 * The Liberty views' read-back fails at every corner by its 5 ps tolerance: up to 42.4 ps optimistic at clocked
   inputs at SS, since the view generator leaves the derates out (without derates they agree within 0.05 ps), and
   up to 29.6 ps at the outputs' hold, since a view keeps the latest clock-to-output only (release 1.3's read-back).
-* Hold at FF has 6.2 ps of margin on release 1.4 (build 3), from the ECO's 8 ps repair in its own timing.
-* The views and their read-back were not run on release 1.4's build.
-* The flow read the FF hold of the input path `ftl_data[126]` to `u_intake.skid_data[94]` 2.4 to 3.1 ps better
-  than sign-off (release 1.4, builds 1 and 2). The cause is traced (design review C13): the SDC picks the register
-  that the port budgets count from when it is read, and the timing ECOs read it before the extracted routes. The
-  swap stage and the ECO now read the routes first; a two-corner session still picks one register for SS and FF,
-  which read that path 1.5 ps better than sign-off on build 2's layout. A trial on build 2's layout passed
-  sign-off with hold +8.4 ps at FF; an unbroken build with the change has not run. Release 1.4's build 3, without
-  the change, read the worst FF hold 2.8 ps better than sign-off (9.0 against 6.2 ps).
-* The same commit does not build the same layout twice. Release 1.3's build and release 1.4's builds 1 to 3 wrote
-  the same bytes up to the clock tree (`4_0_tree.odb`) and differ from the tree stage's output on (build 3's global
-  and detailed routes came out the same bytes as release 1.3's again; builds 1 and 2 wrote others); the first line
-  of their logs that differs is OpenROAD's `optimize_mirroring` after the hold repair's legalization, which
-  mirrored 31,237, 31,238 and 31,240 instances from the same legalized placement at the same thread count.
-  OpenROAD's change "dpl: make optimize_mirroring deterministic" (June 2026) addresses this; on the installed
-  OpenROAD 26Q2 the counts differ. Dropping the call (1.7% of wire length at that step) was not tried, and whether
-  the later stages repeat on equal inputs was not tested.
+* Hold at FF has 9.7 ps of margin on release 1.5 (6.2 ps on release 1.4), from the ECO's 8 ps repair in its own
+  timing.
+* A two-corner session of the flow picks one register for the port budgets of SS and FF, where sign-off picks one
+  at each corner (design review C13); on release 1.4's build 2 layout that read one input path 1.5 ps better than
+  sign-off, and on release 1.5 the worst FF hold read 0.4 ps better. The ECO's 8 ps hold margin covers it.
+* The same commit does not build the same layout twice. Release 1.3's build, release 1.4's builds 1 to 3 and
+  release 1.5's build wrote the same bytes up to the clock tree (`4_0_tree.odb`) and differ from the tree stage's
+  output on (release 1.4's build 3 came out with release 1.3's global and detailed routes again; the others wrote
+  routes of their own). The first line of their logs that differs is OpenROAD's `optimize_mirroring` after the
+  hold repair's legalization, which mirrored 31,237, 31,238 or 31,240 instances from the same legalized placement
+  at the same thread count. OpenROAD's change "dpl: make optimize_mirroring deterministic" (June 2026) addresses
+  this; on the installed OpenROAD 26Q2 the counts differ. Dropping the call (1.7% of wire length at that step) was
+  not tried, and whether the later stages repeat on equal inputs was not tested.
+
+## Release 1.5
+
+Release 1.5 is commit d347633. **It is signed off**: one unbroken `make signoff` from an empty build folder gave
+`SIGNOFF PASS fcs: 28 passed` with every own check passing; its stages took 2 hours 56 minutes to the GDS, on a
+machine shared with other runs. The record is `runs/release-1.5.rst`, with the layout picture
+`runs/release-1.5_layout.png`.
 
 ## Release 1.4
 
