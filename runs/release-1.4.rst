@@ -360,6 +360,18 @@ of 33. ``runs/signoff.csv`` holds this run's figures; the layout picture
 ``runs/release-1.4_layout.png`` and the ECO's resizing report
 ``runs/release-1.4_eco_resized.txt`` are this build's.
 
+Release bars: ``signoff run signoff/fcs.toml --release --out <own folder>
+-j 4`` in the same clone on the same build. A first start at 08:10 was
+stopped at 08:17 so that its memory would not meet the next build's
+detailed route (28 GB); the second ran from 09:09 and ended with status 0
+at 09:47:58::
+
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS fcs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other group's line was PASS or the same N/A as above. The views were
+not built for this build.
+
 This is the first unbroken ``make signoff`` from an empty build folder that
 passed sign-off. The FF hold margin that the ECO's 8 ps repair left is
 6.2 ps in sign-off; the flow's finish stage read 9.0 ps (C13's gap).

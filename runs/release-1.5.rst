@@ -120,3 +120,29 @@ read +9.7 ps, 0.4 ps apart; release 1.4's build 3, which picked the
 register before the routes were read, was 2.8 ps apart (9.0 against
 6.2 ps). The FF hold margin left by the ECO's 8 ps repair is 9.7 ps in
 sign-off, against 6.2 ps on build 3.
+
+Views
+-----
+
+``make views-only`` in the same clone on this build ended with status 0
+(09:39 to 09:45) and wrote, under ``build/fcs/views``: ``fcs.gds``,
+``fcs.lef``, ``fcs.pins``, ``fcs.v``, ``fcs_SS.lib``, ``fcs_TT.lib``,
+``fcs_FF.lib``, one SPEF for each corner, ``fcs_func.sdc``,
+``fcs_shift.sdc`` and ``fcs_rule_check.txt``. ``make views-readback``
+ended with status 2 (09:47:58)::
+
+  [fcs] readback lef PASS: 0 problems
+  [fcs] readback gds PASS: 0 problems
+  [fcs] readback timing SS FAIL: 788 problems
+  [fcs] readback timing TT FAIL: 788 problems
+  [fcs] readback timing FF FAIL: 715 problems
+
+The LEF (467 signal pins, 791 reserved M7 tracks open from edge to edge)
+and the GDS read back clean. The Liberty views fail their 5 ps tolerance
+at every corner with the same counts as release 1.3's read-back; the
+largest differences printed are hold at the inputs, the view optimistic
+by 31.6 ps at SS (``ftl_data[124]``), 24.1 ps at TT (``ftl_data[59]``) and
+19.0 ps at FF (``ftl_data[56]``). Release 1.3's record traces these classes to the derates
+that the view generator leaves out and to the single clock-to-output that
+a view keeps; that breakdown was not run again here. This stays a listed
+miss.

@@ -75,6 +75,8 @@ Open:
 * The Liberty views' read-back fails at every corner by its 5 ps tolerance: up to 42.4 ps optimistic at clocked
   inputs at SS, since the view generator leaves the derates out (without derates they agree within 0.05 ps), and
   up to 29.6 ps at the outputs' hold, since a view keeps the latest clock-to-output only (release 1.3's read-back).
+  Release 1.5's views fail with the same counts (788, 788 and 715 problems at SS, TT and FF); their LEF and GDS
+  read back clean.
 * Hold at FF has 9.7 ps of margin on release 1.5 (6.2 ps on release 1.4), from the ECO's 8 ps repair in its own
   timing.
 * A two-corner session of the flow picks one register for the port budgets of SS and FF, where sign-off picks one
@@ -93,15 +95,17 @@ Open:
 
 Release 1.5 is commit d347633. **It is signed off**: one unbroken `make signoff` from an empty build folder gave
 `SIGNOFF PASS fcs: 28 passed` with every own check passing; its stages took 2 hours 56 minutes to the GDS, on a
-machine shared with other runs. The record is `runs/release-1.5.rst`, with the layout picture
-`runs/release-1.5_layout.png`.
+machine shared with other runs. The views were built by `make views-only` (status 0); their read-back passed for
+the LEF and the GDS and failed for the Liberty timing at every corner by its 5 ps tolerance, as on release 1.3. The
+record is `runs/release-1.5.rst`, with the layout picture `runs/release-1.5_layout.png`.
 
 ## Release 1.4
 
 Release 1.4 is commit 97bf103. **It is signed off**: one unbroken `make signoff` from an empty build folder (build
 3) gave `SIGNOFF PASS fcs: 28 passed` with every own check passing; its stages took 2 hours 38 minutes to the GDS,
-on a machine shared with other runs. Builds 1 (1757560) and 2 (ae93170) failed sign-off by 0.3 ps each, and build
-2 continued at 2959268 passed. The record is `runs/release-1.4.rst`, with the layout picture
+on a machine shared with other runs, and `signoff run signoff/fcs.toml --release` on the same build gave `SIGNOFF
+PASS fcs: 29 passed`. Builds 1 (1757560) and 2 (ae93170) failed sign-off by 0.3 ps each, and build 2 continued at
+2959268 passed. The record is `runs/release-1.4.rst`, with the layout picture
 `runs/release-1.4_layout.png`. The views were not built for it.
 
 ## Release 1.3
