@@ -121,6 +121,17 @@ register before the routes were read, was 2.8 ps apart (9.0 against
 6.2 ps). The FF hold margin left by the ECO's 8 ps repair is 9.7 ps in
 sign-off, against 6.2 ps on build 3.
 
+Release bars
+------------
+
+``signoff run signoff/fcs.toml --release --out <own folder> -j 8`` in the
+same clone on the same build, 09:48 to 10:10:25, status 0::
+
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS fcs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other group's line was PASS or the same N/A as in the run above.
+
 Views
 -----
 

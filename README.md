@@ -95,7 +95,8 @@ Open:
 
 Release 1.5 is commit d347633. **It is signed off**: one unbroken `make signoff` from an empty build folder gave
 `SIGNOFF PASS fcs: 28 passed` with every own check passing; its stages took 2 hours 56 minutes to the GDS, on a
-machine shared with other runs. The views were built by `make views-only` (status 0); their read-back passed for
+machine shared with other runs. `signoff run signoff/fcs.toml --release` on the same build gave `SIGNOFF PASS fcs:
+29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. The views were built by `make views-only` (status 0); their read-back passed for
 the LEF and the GDS and failed for the Liberty timing at every corner by its 5 ps tolerance, as on release 1.3. The
 record is `runs/release-1.5.rst`, with the layout picture `runs/release-1.5_layout.png`.
 
