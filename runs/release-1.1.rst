@@ -92,7 +92,7 @@ Sign-off (``signoff run signoff/fcs.toml --out build/signoff/fcs-full -j 8
 
   N/A   frozen       the configuration freezes nothing
   N/A   rebuilt      no [[rebuilt]] view is listed
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         (the tool's line: the locked limits were not found, so nothing was compared)
   PASS  design       14 of 14 items passed, 94 s
   PASS  size         2 of 2 items passed, 95 s
   N/A   antenna      the kit has no antenna rules
