@@ -19,6 +19,15 @@ Every own check of the same run passed: rule check 0 trunk segments off M6/M7, 0
 on reserved M7 tracks; clock skew 55.1 ps; SLVT 1.07%; idle power 10.40%; shifted-offset IR 1.56%; scan shift 16
 of 16 chains; reset X check; floorplan check. `runs/signoff.csv` holds that run's figures. No item is pending.
 
+**Release 1.5 does not repeat.** A second `make signoff` of the same flow (commit 9b05f86, documents only after
+d347633), from a fresh clone and an empty build folder on an otherwise idle machine, gave `SIGNOFF PASS fcs: 28
+passed` (setup +8.3 ps at SS, hold +8.8 ps at FF, skew 57.1 ps), but the rule check failed with 3 trunk segments
+off M6/M7 on `clknet_leaf_1_clk` (an M5 wire between two M5/M6 vias near (77.9, 88.6) um, away from any pin), so
+`make signoff` ended with status 2. The trunk's layers are mended after the detailed router by a bounded number of
+retries in the clock repair stage (38 shapes on 6 nets, then 19, then 3 in that build), not held by construction,
+so the rule check holds on some builds and not on others. Until a release routes the trunk on M6/M7 by
+construction and repeats, release 1.5's sign-off stands for its own build only.
+
 Release 1.4 (97bf103, `runs/release-1.4.rst`, build 3) was the first unbroken `make signoff` that passed (setup
 +11.0 ps, hold +6.2 ps at FF). Release 1.5 adds one flow change: the swap stage and the ECO read the extracted
 routes before the SDC, so the register that the port budgets count from is picked on the routes as sign-off picks
@@ -77,6 +86,8 @@ Open:
   up to 29.6 ps at the outputs' hold, since a view keeps the latest clock-to-output only (release 1.3's read-back).
   Release 1.5's views fail with the same counts (788, 788 and 715 problems at SS, TT and FF); their LEF and GDS
   read back clean.
+* The trunk's layers are not held by construction: the clean-checkout build of 9b05f86 left 3 trunk segments off
+  M6/M7 after the clock repair's last retry, and the rule check failed there (see Status).
 * Hold at FF has 9.7 ps of margin on release 1.5 (6.2 ps on release 1.4), from the ECO's 8 ps repair in its own
   timing.
 * A two-corner session of the flow picks one register for the port budgets of SS and FF, where sign-off picks one
