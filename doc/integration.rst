@@ -5,9 +5,26 @@ Ingwiller-FCS is delivered as one hard block, ``fcs``, for the SSD controller's 
 rectangle in ASAP7 that runs at 850 MHz, with eleven SRAM macros inside. You integrate it from the hand-off views
 and this guide alone. What the block does at its ports is specified in the interface guide.
 
-Every figure here comes from release 1.3, the layout that sign-off passed, built by ``make signoff`` from an empty
-build folder (its sign-off run, its own checks, and its views and their read-back), unless a figure names
-another run. Its record is the run record release-1.3 in the project's run folder.
+The figures here are those of release 1.5 (commit d347633), the layout that sign-off passed in one unbroken
+``make signoff`` from an empty build folder. They come from that run's sign-off, its own checks and its views'
+read-back (run release-1.5), unless a table or figure names another run. Take the views from that build, because
+another build of the same flow gives a different layout from the clock tree on (see the project's release list).
+
+=============================  =================================================  =======================
+Figure                         Value                                              Run
+=============================  =================================================  =======================
+Setup, func, SS                +15.6 ps                                           release-1.5, sign-off
+Setup, shift, SS               +485 ps                                            release-1.5, sign-off
+Hold, SS                       +19.0 ps                                           release-1.5, sign-off
+Hold, FF                       +9.7 ps (``scan_in[14]`` to a flop's SI pin)       release-1.5, sign-off
+Clock-pin slew, TT             53.7 ps, 0 of 9,361 pins over 60 ps                release-1.5, sign-off
+Data slew, SS                  308.0 ps, 0 pins over 320 ps                       release-1.5, sign-off
+Power at TT                    58.0 mW                                            release-1.5, sign-off
+Skew, skew script              55.1 ps at SS, 37.2 ps at FF (limit 80 ps)         release-1.5, own check
+Skew, sign-off                 51.9 ps                                            release-1.3, sign-off
+Reserved M7 tracks open        791 of 791, no block shape on them                 release-1.5, read-back
+                                                                                  and rule check
+=============================  =================================================  =======================
 
 Hand-off views
 --------------
@@ -15,10 +32,11 @@ Hand-off views
 ``make views`` builds the final database and then writes every view into ``views/`` under the build folder.
 ``make views-only BUILD=<folder>`` writes them from the final database that the folder already holds, without
 running the stages before it, and ``make views-readback BUILD=<folder>`` reads each view back in the tool that will
-use it (see `What the views were checked for`_).
+use it (see `What the views were checked for`_). Release 1.5's views were written by ``make views-only``, and
+their sizes were not recorded, so the sizes below are those of release 1.3's views.
 
 =========================  ==========================================================  ====================
-File                       Content                                                     Size (release 1.3)
+File                       Content                                                     Size (release-1.3)
 =========================  ==========================================================  ====================
 ``fcs.gds``                routed layout, top cell ``fcs``                             131.0 MB
 ``fcs.lef``                abstract: pins, supply pins and obstructions                120.9 kB
@@ -54,7 +72,8 @@ orientation, since a mirrored block would put its pins and its reserved tracks o
 
 Every signal pin is a rectangle 0.4 um deep from the die edge, as wide as its layer's minimum wire (24 nm on M4
 and M5, 32 nm on M6 and M7), on one of the block's routing tracks. Pins alternate between the two layers of
-their edge. ``fcs.pins`` gives each pin's centre.
+their edge. ``fcs.pins`` gives each pin's centre. The pins are placed by the floorplan, which has not changed
+since the views of route4, and release 1.5's abstract holds the 467 signal pins below.
 
 ======  =====  =========  =====================  =========================  ==============================================
 Edge    Pins   Layers     Span (um)              Mean pin spacing (um)      Order, from the south or west end
@@ -98,8 +117,8 @@ Open width         0.096 um per track (a 32 nm wire and 32 nm spacing each side)
 Route your top-level buses across the block only on these tracks, with M7's minimum width. Do not route signals
 on M8 or M9 over the block, which carry its supply.
 
-On release 1.3, all 791 reserved tracks are open from the south edge to the north edge in the abstract (its read-back), and
-the rule check finds no block shape on them.
+The release figures at the top give the number of reserved tracks that are open from the south edge to the north
+edge in the abstract, and the rule check's count of block shapes on them.
 
 Power
 -----
@@ -123,14 +142,14 @@ nominal set is kept in ``signoff/fcs.bumps.toml``.
 =================  ==================================  =================================  =================
 Bump offset        Drop                                Share of the block's 2% (14 mV)    Run
 =================  ==================================  =================================  =================
-Nominal            1.75%, 12.3 mV on VDD               88%                                release 1.3, sign-off ir
-Shifted by 25 um   1.56%, 10.90 mV on VSS              78%                                release 1.3, IR script
+Nominal            1.755%, 12.3 mV on VDD              88%                                release-1.5, sign-off ir
+Shifted by 25 um   1.56%, 10.90 mV on VSS              78%                                release-1.5, IR script
 =================  ==================================  =================================  =================
 
-The drop was computed at the workload's power, 58.0 mW at TT (release 1.3's sign-off), of which the SRAMs' 30 mW (3.0 mW for
-each 256x64 and 2.0 mW for each 128x64 macro) are estimates. The block's drop adds to the chip's drop ahead of the
-bumps, so your IR budget must leave 12.3 mV for the inside of the block. If your bumps sit elsewhere, the figure
-does not hold and must be computed again.
+The drop was computed at the workload's power at TT (see the release figures), of which the SRAMs' 30 mW (3.0 mW
+for each 256x64 and 2.0 mW for each 128x64 macro) are estimates. The block's drop adds to the chip's drop ahead of
+the bumps, so your IR budget must leave the nominal drop above for the inside of the block. If your bumps sit
+elsewhere, the figure does not hold and must be computed again.
 
 Clocks
 ------
@@ -142,26 +161,26 @@ Clock          Port           Requirement
 ``cfg_clk``    ``cfg_clk``    100 MHz, asynchronous to ``clk``
 =============  =============  ================================================================
 
-The block's own clock tree starts at each clock pin. The clock arrival below is sign-off's figure on release 1.3's
-extracted routes: the mean arrival from the ``clk`` pin at the clock pins of the port registers, those that launch
-or capture a path through a port (442 in functional mode), and the register that lies farthest from the mean.
-route7's table, measured by the views' read-back, gave the minimum and maximum too; release 1.3's was not
-measured that way.
+The block's own clock tree starts at each clock pin. The clock arrival below is the mean arrival from the ``clk``
+pin at the clock pins of the port registers, those that launch or capture a path through a port (442 in functional
+mode), and the register that lies farthest from the mean. It is sign-off's figure on release 1.3's extracted
+routes. Release 1.5's record does not give it, and release 1.5's layout differs from release 1.3's from the clock
+tree on, so take the table as a guide until a later run replaces it.
 
 ======  ================================  =============================================
-Corner  Port registers (442), mean        Farthest from the mean
+Corner  Port registers (442), mean        Farthest from the mean (release-1.3)
 ======  ================================  =============================================
 SS      447.3 ps                          +26.9 ps (``u_intake.in_data[95]``, 474.2 ps)
 TT      330.9 ps                          +22.0 ps (``u_intake.in_data[95]``, 352.9 ps)
 FF      265.0 ps                          +19.4 ps (``u_intake.in_data[9]``, 284.4 ps)
 ======  ================================  =============================================
 
-For ``cfg_clk`` the mean at its 76 port registers is 114.9 ps at SS, 84.7 ps at TT and 67.6 ps at FF.
+For ``cfg_clk`` the mean at its 76 port registers was 114.9 ps at SS, 84.7 ps at TT and 67.6 ps at FF on the same
+run.
 
 Balance your tree to the mean arrival at the port registers. The Liberty views also give the tree's delay on the
-``clk`` pin as ``min_clock_tree_path`` and ``max_clock_tree_path``. The project's skew script, which takes the late
-arrival and counts the SRAMs' clock pins too, gave 55.3 ps at SS and 37.2 ps at FF on release 1.3, against a limit
-of 80 ps; sign-off's skew figure is 51.9 ps. The clock-pin slew is at most 54.3 ps at TT (limit 60 ps).
+``clk`` pin as ``min_clock_tree_path`` and ``max_clock_tree_path``. The skew and the clock-pin slew are
+in the release figures. The project's skew script takes the late arrival and counts the SRAMs' clock pins too.
 
 Timing budgets
 --------------
@@ -227,7 +246,8 @@ Scan
 ----
 
 The block has 16 scan chains of SDFHx1 flops, 9,361 flops in all. Chain ``i`` runs from ``scan_in[i]`` to
-``scan_out[i]`` (the scan chain report of the release run).
+``scan_out[i]``. The chain lengths are from the scan chain report of run release-1.0. The scan stitch has not
+changed since, and release 1.5's scan-shift check shifted all 16 chains correctly.
 
 ========  ===========  ==============  ===================================================
 Chains    Clock        Flops           Polarity at ``scan_out``
@@ -243,7 +263,13 @@ mode hold ``scan_mode`` and ``scan_en`` low. The clock gates are opened by ``sca
 What the views were checked for
 -------------------------------
 
-``make views-readback`` read release 1.3's views back. The abstract read into OpenROAD with the kit's
+Release 1.5's read-back (``make views-readback``, status 2) passed the abstract and the GDS with 0 problems and
+failed the Liberty views by their 5 ps tolerance at every corner, with 788, 788 and 715 problems at SS, TT and FF.
+These are release 1.3's counts. The largest differences printed were hold at the inputs, with the view optimistic
+by 31.6 ps at SS, 24.1 ps at TT and 19.0 ps at FF. The breakdown by class was not run again on release 1.5.
+
+The rest of this section, its table included, is from run release-1.3's read-back and will be replaced by a later
+run's. ``make views-readback`` read release 1.3's views back. The abstract read into OpenROAD with the kit's
 technology LEF, and its 467 signal pins match the pin order and the netlist's ports one for one, by name,
 direction, layer, edge and position. The GDS read into KLayout with one top cell, ``fcs``, whose outline equals the
 abstract's size. Each SPEF annotated every driver with a load in OpenSTA (at SS, 540 drivers without a load are
@@ -272,20 +298,24 @@ cannot express, so their figure is the clock latency. Time your chip flat with `
 Known weaknesses
 ----------------
 
-These hold for release 1.3 and are listed in the README with their figures.
+These hold for release 1.5. The flow's own weaknesses are listed in the README.
 
-* Setup at SS has 11.0 ps of slack and hold at FF 0.5 ps (release 1.3's sign-off), after 18 cells were swapped to
-  SLVT on the extracted routes. Inside your chip the block's hold can read a few ps worse than alone; the block
-  leaves almost no margin for that, so time hold flat with the block's netlist and SPEF.
+* Hold at FF has the margin given in the release figures, left by the ECO, which repairs hold to 8 ps in its own
+  timing. Inside your chip the block's hold can read a few ps worse than alone, so time hold flat with the block's
+  netlist and SPEF.
 * In scan shift mode the raw resets are timed as tester inputs at 5,000 ps. Hold from them into the two reset
   synchronisers' first stages is not checked, since those scan flops capture their scan input while ``scan_en``
-  is high; every other hold path from them is checked.
-* The clock trunk stays on M6 and M7 on release 1.3 only because a repair stage after the detailed route routes
-  the trunk nets that the router had taken off those layers (29 shapes on six nets) again; the rule check then
-  finds 0. A later layout of the block is judged again by the same check.
-* The Liberty views are optimistic by the margins in the table above; time the chip flat for sign-off.
+  is high. Every other hold path from them is checked.
+* The clock trunk stays on M6 and M7 only because a repair stage after the detailed route routes again the trunk
+  nets that the router took off those layers (7 trunk nets on release 1.5). A later clean build of the same flow
+  (9b05f86) left 3 trunk segments off M6/M7 and failed the rule check, so every new layout of the block must pass
+  the rule check again before you take its views.
+* The Liberty views are optimistic by the margins in `What the views were checked for`_, and their read-back fails
+  at every corner. Time the chip flat for sign-off.
 * The SRAM timing and power are estimates (typical-only views, 10% derate, assumed power).
 * A channel can pick a program while the pointer stream's queue is full, and then holds back its other commands
   until the queue has room. The interface guide states how long a read can wait behind it.
 * Status events wait in one four-entry queue. By construction it holds at most two, which a white-box check
   asserts on every bench run, but an overflow would drop an event without a trace.
+* A read's age counts from its entry into the channel queue, so the time it spends waiting at the intake is not
+  counted against ``READ_STARVE`` and ``READ_SUSPEND``.

@@ -24,8 +24,8 @@ guide. The figures below are those of run release-1.5 unless a row names another
 | Idle read latency | at most 8 cycles | 5 | release-1.5 |
 | Size | about 50,000 placed cells | 68,688 after synthesis, 79,330 placed | release-1.5 |
 | Macro area | at least 6,700 um2 | 6,701.4 um2 | place3 |
-| Outline | 1.25:1, 52% utilisation | 202.5 x 162.0 um | release-1.5 |
-| Utilisation | 52% with padding | 52.8% | release-1.0 |
+| Outline | 1.25:1 | 202.5 x 162.0 um | release-1.5 |
+| Utilisation | 52% with padding at the start | 52.8% at placement | release-1.0 |
 | SLVT share | at most 32% | 1.07% | release-1.5 |
 | Skew in `clk` | at most 80 ps | 55.1 ps at SS, 37.2 ps at FF | release-1.5 |
 | Routing | no overflow, no DRC marker | 0 router violations, drc, opens and shorts | release-1.5 |
