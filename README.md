@@ -12,8 +12,7 @@ read, program, suspend and resume commands to 16 channel sequencers of 8 dies ea
 The RTL is frozen at 55b1483. Release 1.5, commit d347633, is signed off. One unbroken `make signoff` from an empty
 build folder gave `SIGNOFF PASS fcs: 28 passed`, the release bars passed, and every own check passed (record
 `runs/release-1.5.rst`). That stands for its own build only, because a later clean build of the same flow failed
-the rule check. `runs/releases.rst` lists every release by commit, and `doc/integration.rst` is the chip team's
-guide. The figures below are those of run release-1.5 unless a row names another run.
+the rule check. The figures below are those of run release-1.5 unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -38,8 +37,8 @@ guide. The figures below are those of run release-1.5 unless a row names another
 
 ## Closed and open
 
-Closed: the specification, models, RTL and bench, the constraints, the flow to GDS, the views with a clean LEF
-and GDS read-back, and sign-off with every own check on releases 1.4 and 1.5. What the chip team must allow for is
+Closed: the specification, models, RTL, bench, constraints, the flow to GDS, the views with a clean LEF and GDS
+read-back, and sign-off with every own check on releases 1.4 and 1.5. What the chip team must allow for is
 listed in the integration guide. Open in the flow and the bench:
 
 * The trunk's layers are mended by retries: a clean build of 9b05f86 failed the rule check (3 segments off M6/M7).
@@ -47,17 +46,22 @@ listed in the integration guide. Open in the flow and the bench:
 * A flow session picks one reference register for SS and FF, sign-off one per corner (design review C13).
 * The top-level clock gates share the `clk` port net, so paths between branches get no reconvergence credit.
 * The detailed router's first iteration leaves about 18,000 violations, and an ECO re-checks the whole block.
-* The global route keeps its repair round by worst slack, which can keep more total negative slack.
+* The global route keeps the repair round of best worst slack, which can have more total negative slack.
 * The clock repair stage keeps its own copy of `trunk_guides_up`, to be kept alike with `flow/clock_tools.tcl`.
 * The TT clock-pin slew is judged once, after the detailed route, and a leaf that spreads too far is not split.
 * The ECO's router can stop with DRT-1231, and the retry costs one more whole-block route.
 * The tree stage spends about 45 of its 78 minutes on setup at the cloned clock gates' enables.
 * The ECO's own repair times estimated wires and missed 8.8 ps of setup that the extraction showed (route7).
-* The bench's `cycles_per_read` is bounded by its stimulus, so 1.25 is not the block's ceiling.
+* The bench's stimulus bounds `cycles_per_read`, so 1.25 is not the block's ceiling.
 * Mutant 32 survives. That it changes nothing at the ports is argued from the RTL, not proved.
 * The channel pick model checks two and one suspends per program, not four.
 * The store row's extra M8 halves the M8 pitch over the whole block (one stripe set per grid).
-* The idle-power bench is built in Verilator without C++ optimisation and with the project's flop models.
+* The idle-power bench is built by Verilator unoptimised and needs the project's own flop models.
+
+## Documents
+
+`doc/interface.rst` gives the ports and registers, `doc/plan.rst` the implementation, `doc/design_review.rst`
+the faults found, and `doc/integration.rst` the chip integration. `runs/releases.rst` lists the releases.
 
 ## Tools
 
@@ -69,13 +73,12 @@ Icarus Verilog 13 and pytest. `make model` also needs `rumur`, which this machin
 
 | Command | What it does |
 |---|---|
-| `make -j 4 ci BUILD=build/ci` | The test command of `.ci/run`: bench, coverage, mutants, flow to global placement, checks |
+| `make -j 4 ci BUILD=build/ci` | The test command that `.ci/run` calls: bench, mutants, flow to global placement |
 | `make signoff` | Every stage to the GDS, then `signoff run --record` and the own checks |
 | `make views` | Hand-off views of the final database |
 | `make views-only BUILD=...` | Views of a build's final database alone |
 | `make views-readback BUILD=...` | Read-back of the views in OpenROAD, OpenSTA and KLayout |
 | `make check-status-queue` | White-box check of the status queue's bound |
-| `make model` | The two Murphi models, outside CI |
+| `make model` | The Murphi models, outside CI |
 
-The flow runs on 8 threads and the detailed router on 12, and results repeat only at those counts. `build/` may be
-a link to a cache folder.
+The flow runs on 8 threads and the detailed router on 12, and `build/` may be a link to a cache folder.
