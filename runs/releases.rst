@@ -100,8 +100,8 @@ route (setup +13.0 ps at SS, hold +2.8 ps). ``signoff run --release`` was not ru
 Release 1.0
 -----------
 
-The commit tagged ``v1.0`` is not kept. Its stages ran on the files of 561b19e, which is kept, and no flow,
-constraint, RTL, bench or sign-off file changed from 561b19e to the tag. The run began as ``make signoff`` at
+Release 1.0's own commit is not in this history. Its stages ran on the files of 561b19e, which is, and no flow,
+constraint, RTL, bench or sign-off file changed from 561b19e to the release commit. The run began as ``make signoff`` at
 134141d, its detailed route was stopped, and its last steps were run by hand, so it is not one unbroken command::
 
   SIGNOFF FAIL fcs (not signed off): 23 passed; failed: record; open: routing, drc, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
