@@ -36,8 +36,9 @@ A second ``make signoff`` of the same flow, at 9b05f86 from a fresh clone and an
 idle machine, gave ``SIGNOFF PASS fcs: 28 passed`` (setup +8.3 ps at SS, hold +8.8 ps at FF, skew 57.1 ps). Its
 rule check failed with 3 trunk segments off M6/M7 on ``clknet_leaf_1_clk`` (an M5 wire between two M5/M6 vias near
 (77.9, 88.6) um, away from any pin), so ``make signoff`` ended with status 2. The clock repair stage found 38 trunk
-shapes off M6/M7 on 6 nets, then 19, and left 3 after its last retry. This build has no record of its own. Release 1.5's
-sign-off stands for its own build only, until a release routes the trunk on M6/M7 by construction and repeats.
+shapes off M6/M7 on 6 nets, then 19, and left 3 after its last retry. This build has no record of its own. Release
+1.5's sign-off stands for its own build only, until a release routes the trunk on M6/M7 by construction and
+repeats.
 
 Release 1.4
 -----------
