@@ -16,6 +16,7 @@ help:
 	@echo "Images: make report-place image-congestion image-final"
 	@echo "CI:     make ci-flow (synthesis through global placement, with its checks)"
 	@echo "Tests:  make test-checks"
+	@echo "Proofs: make check-mutant32 (channel mutant 32 against the design, 3 to 5 minutes)"
 	@echo "Clean:  make clean-flow"
 
 # Every section adds its own prerequisites to ci
@@ -27,7 +28,7 @@ ci: ci-function ci-flow ci-early test-checks test-python check-reset-x check-sta
 
 SIGNOFF_CI_JOBS ?= 4
 
-.PHONY: ci-function bench test-python check-reset-x check-status-queue model
+.PHONY: ci-function bench test-python check-reset-x check-status-queue check-mutant32 model
 ci-function:
 	signoff run signoff/fcs.toml --only lock,design,bench,coverage,mutants --out build/signoff/fcs-function -j $(SIGNOFF_CI_JOBS)
 
@@ -42,6 +43,11 @@ check-reset-x:
 
 check-status-queue:
 	tests/status_queue_check.sh build/statusq-check
+
+# The proof takes 3 to 5 minutes, too long for ci
+MUTANT32_BUILD ?= build/checks/mutant32
+check-mutant32:
+	formal/mutant32_check.sh $(MUTANT32_BUILD)
 
 model:
 	$(MAKE) -C model model
