@@ -93,5 +93,8 @@ foreach row [lsort -index 0 [lsort -index 1 -integer $rows]] {
 close $pins
 puts "\[fcs\] [llength $rows] pins listed"
 
+# Raw reset constraints for the chip, as written
+file copy -force $root/constraints/fcs_resets.sdc $views/fcs_resets.sdc
+
 # Layout
 file copy -force $build/6_final.gds $views/fcs.gds

@@ -340,7 +340,10 @@ def check_timing(folder, corner):
     problems = []
     compare_sets("ports", model, flat, "the Liberty view", "the flat layout", problems)
     columns = ["setup", "hold", "setup without derates", "hold without derates"]
-    worst = {}
+    # The views carry the SDC's derates in their input checks, so without
+    # derates they must not be optimistic but may be pessimistic.
+    one_sided = set(columns[2:])
+    found = {}
     for name in sorted(set(model) & set(flat)):
         direction = flat[name][0]
         for index, column in enumerate(columns, 1):
@@ -351,22 +354,24 @@ def check_timing(folder, corner):
                 problems.append(f"{name} {column}: {'no check' if view is None else f'{view:.1f} ps'} in the view, "
                                 f"{'no check' if layout is None else f'{layout:.1f} ps'} flat")
                 continue
-            difference = view - layout
-            key = (column, direction)
-            worst.setdefault(key, []).append((abs(difference), difference, name, view, layout))
-    for (column, direction), entries in sorted(worst.items()):
-        entries.sort(reverse=True)
-        log(f"{corner} {direction} {column}: {len(entries)} ports, largest differences (view - flat) "
-            + ", ".join(f"{difference:+.1f} ps at {name}" for _, difference, name, _, _ in entries[:3]))
-        for size, difference, name, view, layout in entries:
-            if size > TOLERANCE_PS:
+            found.setdefault((column, direction), []).append((view - layout, name, view, layout))
+    for (column, direction), entries in sorted(found.items()):
+        entries.sort()
+        low, high = entries[0], entries[-1]
+        log(f"{corner} {direction} {column}: {len(entries)} ports, view - flat from {low[0]:+.1f} ps at {low[1]} "
+            f"to {high[0]:+.1f} ps at {high[1]}")
+        for difference, name, view, layout in entries:
+            if difference > TOLERANCE_PS or (difference < -TOLERANCE_PS and column not in one_sided):
                 problems.append(f"{name} {column}: slack {view:.1f} ps with the view, {layout:.1f} ps flat "
                                 f"({difference:+.1f} ps)")
     for label, selected in (("with the SDC's derates", columns[:2]), ("without derates", columns[2:])):
-        entries = [entry for (column, _), values in worst.items() if column in selected for entry in values]
+        entries = [(difference, name, column) for (column, _), values in found.items() if column in selected
+                   for difference, name, _, _ in values]
         if entries:
-            size, difference, name, view, layout = max(entries)
-            log(f"{corner} largest difference {label}: {difference:+.1f} ps at {name}")
+            difference, name, column = max(entries)
+            log(f"{corner} most optimistic {label}: {difference:+.1f} ps at {name} ({column})")
+            difference, name, column = min(entries)
+            log(f"{corner} most pessimistic {label}: {difference:+.1f} ps at {name} ({column})")
     return problems
 
 

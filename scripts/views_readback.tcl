@@ -30,10 +30,11 @@ if {![llength $ports]} {
 }
 puts "\[fcs\] readback $side $corner: [llength $ports] port declarations in fcs.v"
 
-# The block as its Liberty view, in a top that only connects it
+# The block as its late and early Liberty views, in a top that only connects it
 # The macros' views are read too, so that the SDC's macro derates name cells.
 if {$side eq "model"} {
-  read_liberty $views/fcs_$corner.lib
+  read_liberty -max $views/fcs_$corner.lib
+  read_liberty -min $views/fcs_${corner}_early.lib
   foreach lib $macro_libs {
     read_liberty $lib
   }
@@ -101,13 +102,30 @@ set replaced [regsub -line {^source /opt/signoff/sdc.tcl$} $text \
 if {$replaced != 1} {
   fail "views_model.sdc does not source the mean-arrival helper exactly once"
 }
-set compare $readback/compare_$corner.sdc
+
+# Time the view's raw resets as a chip would
+# The view side drops the SDC's own bound and hold exception on the raw
+# resets and reads fcs_resets.sdc in their place.
+if {$side eq "model"} {
+  foreach pattern {{^set_max_delay 1176 -ignore_clock_latency -from \[get_ports \{rst_n cfg_rst_n\}\]$}
+      {^set_false_path -hold -from \[get_ports \{rst_n cfg_rst_n\}\]$}} {
+    if {[regsub -line $pattern $text {} text] != 1} {
+      fail "views_model.sdc does not hold exactly one line matching $pattern"
+    }
+  }
+}
+set compare $readback/compare_${side}_$corner.sdc
 set copy [open $compare w]
 puts $copy $text
 close $copy
 set ::clock_tree_built 1
 read_sdc $compare
 puts "\[fcs\] readback $side $corner: read [file tail $compare]"
+if {$side eq "model"} {
+  set fcs_instance u_fcs
+  source $views/fcs_resets.sdc
+  puts "\[fcs\] readback $side $corner: read fcs_resets.sdc for instance $fcs_instance"
+}
 
 # Clock latency and skew of the flat layout
 if {$side eq "flat"} {
