@@ -12,7 +12,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_RECORD ?= --record
 CHECKS := $(FCS_BUILD)/checks
 
-.PHONY: cts skew global-route image-congestion detail-route extract-route tt-libs clock-slew clock-route extract-clock clock-slew-after eco-vt eco finish gds image-final final views signoff signoff-run \
+.PHONY: cts skew global-route image-congestion trunk-route detail-route route-rule-check extract-route tt-libs clock-slew clock-route extract-clock clock-slew-after eco-vt eco finish gds image-final final views signoff signoff-run \
   own-checks rule-check clock-skew slvt-share idle-power ir-offset scan-shift reset-x bumps
 
 # UPSTREAM= runs the tree on the placement at hand, without checking the stages before it
@@ -40,13 +40,26 @@ image-congestion: global-route
 	  $(KLAYOUT) -zz -r scripts/layout_image.py -rd boxes=$(FCS_BUILD)/reports/congestion_boxes.txt \
 	  -rd out=$(FCS_BUILD)/reports/congestion.png -rd width=1400
 
-detail-route: global-route
-	@$(STAGE) detail_route "$(FCS_BUILD)/5_1_grt.odb flow/detail_route.tcl flow/route_settings.tcl $(SESSION)" \
-	  "$(FCS_BUILD)/5_2_route.odb" \
-	  env FCS_THREADS=$(ROUTE_THREADS) FCS_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(RUN_ROUTE_TCL) flow/detail_route.tcl
+# The trunk routes alone first, then every other net around it, held
+trunk-route: global-route
+	@$(STAGE) trunk_route "$(FCS_BUILD)/5_1_grt.odb scripts/detail_route.py scripts/rule_check.py flow/trunk.tcl \
+	  flow/clock_tools.tcl flow/route_settings.tcl $(SESSION) $(PYTHON_SESSION)" "$(FCS_BUILD)/5_2_trunk.odb" \
+	  env FCS_THREADS=$(ROUTE_THREADS) FCS_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+	  $(OPENROAD) -python -exit -threads $(ROUTE_THREADS) scripts/detail_route.py trunk
+
+detail-route: trunk-route
+	@$(STAGE) detail_route "$(FCS_BUILD)/5_2_trunk.odb scripts/detail_route.py scripts/rule_check.py flow/trunk.tcl \
+	  flow/clock_tools.tcl flow/route_settings.tcl $(SESSION) $(PYTHON_SESSION)" "$(FCS_BUILD)/5_2_route.odb" \
+	  env FCS_THREADS=$(ROUTE_THREADS) FCS_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+	  $(OPENROAD) -python -exit -threads $(ROUTE_THREADS) scripts/detail_route.py signals
+
+# Rule check on the detailed route's own output, ahead of any repair
+route-rule-check: detail-route
+	@$(STAGE) route_rule_check "$(FCS_BUILD)/5_2_route.odb scripts/rule_check.py" "$(FCS_BUILD)/reports/rule_check_route.txt" \
+	  bash -c '$(PYTHON) scripts/rule_check.py $(FCS_BUILD)/5_2_route.odb > $(FCS_BUILD)/reports/rule_check_route.txt'
 
 # Extraction of the routed layout, for the clock-pin slew
-extract-route: detail-route
+extract-route: route-rule-check
 	@$(STAGE) extract_route "$(FCS_BUILD)/5_2_route.odb flow/extract.tcl $(SETTINGS)" "$(FCS_BUILD)/5_2_route.spef" \
 	  env FCS_EXTRACT_FROM=5_2_route.odb FCS_EXTRACT_TO=5_2_route.spef $(RUN_TCL) flow/extract.tcl
 
@@ -67,12 +80,11 @@ clock-slew: extract-route tt-libs
 	  FCS_SLEW_TARGET=$(CLOCK_SLEW_TARGET) FCS_SLEW_OUT=reports/clock_slew_tt.txt $(RUN_TCL) flow/clock_slew.tcl
 
 # Clock repair on the routed layout: the leaf nets of pins over the TT slew
-# target route again on M6/M7 guides (clock gates take a larger size), and
-# trunk nets with wires off M6/M7 route again on twinned M6/M7 guides
-# A layout with neither passes through unchanged.
+# target route again on M6/M7 guides (clock gates take a larger size), with
+# the trunk held. A layout without slew misses passes through unchanged.
 clock-route: clock-slew
 	@$(STAGE) clock_route "$(FCS_BUILD)/5_2_route.odb $(FCS_BUILD)/reports/clock_slew_tt.txt scripts/clock_route.py \
-	  scripts/rule_check.py flow/route_settings.tcl flow/clock_tools.tcl $(SESSION) $(PYTHON_SESSION)" "$(FCS_BUILD)/5_2_clock.odb" \
+	  scripts/rule_check.py flow/route_settings.tcl flow/clock_tools.tcl flow/trunk.tcl $(SESSION) $(PYTHON_SESSION)" "$(FCS_BUILD)/5_2_clock.odb" \
 	  env FCS_THREADS=$(ROUTE_THREADS) $(OPENROAD) -python -exit -threads $(ROUTE_THREADS) scripts/clock_route.py
 
 extract-clock: clock-route
@@ -95,7 +107,8 @@ eco-vt: extract-clock clock-slew-after
 # Timing ECO with new cells and routes, for what the swap left
 # A layout without violations passes through unchanged.
 eco: eco-vt
-	@$(STAGE) eco "$(FCS_BUILD)/5_3_vt.odb $(FCS_BUILD)/5_2_clock.spef flow/eco.tcl flow/route_settings.tcl $(SESSION)" \
+	@$(STAGE) eco "$(FCS_BUILD)/5_3_vt.odb $(FCS_BUILD)/5_2_clock.spef flow/eco.tcl flow/route_settings.tcl flow/clock_tools.tcl \
+	  flow/trunk.tcl $(SESSION)" \
 	  "$(FCS_BUILD)/5_4_eco.odb" $(RUN_ROUTE_TCL) flow/eco.tcl
 
 # FINISH_FROM=5_3_vt.odb finishes without the second ECO, 5_2_clock.odb without either,

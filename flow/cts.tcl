@@ -105,8 +105,10 @@ repair_timing -setup -repair_tns 100 -max_passes 500
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 
 # Legalise
+# The placer's mirroring pass is left out here: from one legalised placement
+# it mirrored 31,237, 31,238 or 31,240 cells at the same thread count, so no
+# two builds of release 1.5's flow had the same layout after the tree.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -5,6 +5,8 @@ set input_spef 5_2_clock.spef
 set ::clock_tree_built 1
 source [file dirname [info script]]/load.tcl
 source $flow_dir/route_settings.tcl
+source $flow_dir/clock_tools.tcl
+source $flow_dir/trunk.tcl
 set reports $build/reports
 file mkdir $reports
 set block [ord::get_db_block]
@@ -268,35 +270,8 @@ foreach net [$block getNets] {
 puts "\[fcs\] $touched nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 set_thread_count 8
-# The router can stop with DRT-1231 on a pin of a net that the ECO did not
-# touch, when a new or moved cell beside it takes the pin's access points
-# (the release run's ECO, at the end of its second iteration). That net's
-# wires are stripped as well and the route runs again, up to three times.
-# The error's text names the pin only in the log, so the router's output is
-# kept as it is printed.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
-    error $message
-  }
-  set slash [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    error "$message (no instance for $pin_name)"
-  }
-  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-  if {$net eq "NULL"} {
-    error "$message (no net on $pin_name)"
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "\[fcs\] DRT-1231 on $pin_name: wires of [$net getName] stripped, route attempt [expr {$attempt + 1}]"
-}
+
+# Route with the trunk held
+detailed_route_held $block [trunk_nets $block [top_gates $block]] $reports/eco_drc.rpt
 global_connect
 write_db $build/5_4_eco.odb

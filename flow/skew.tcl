@@ -153,8 +153,8 @@ repair_timing -setup -repair_tns 100 -max_passes 500
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 
 # Legalise
+# No mirroring pass, for the tree stage's reason (flow/cts.tcl)
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -19,17 +19,14 @@ clock gate that drives listed pins takes the next drive strength instead. A
 driver on the trunk, or whose listed pins are all clock gates' inputs, stays
 and is named in the log.
 
-Trunk layers. Where a trunk net's guides give one trunk layer alone, the
-detailed router leaves them: it changes M6 track through a short M5 piece,
-or passes an M6 obstacle on a short M4 piece (read on route8's layout;
-release-1.2 kept 29 such shapes). Every trunk net with shapes off M6/M7
-outside its pins' via stacks, by the rule check's own reading of the layout,
-loses its wires, and each of its guides on M6 or M7 gets a twin on the other
-trunk layer, so that a track change or a detour can stay on M6/M7. A second
-attempt widens the trunk-layer guides around what is still off the layers.
+Trunk layers. The detailed route stage routes the trunk on M6/M7 before any
+other net, and every later route holds it as special wiring (flow/trunk.tcl).
+This stage holds it too while it routes, and fails if the trunk has shapes
+off M6/M7 outside the pins' via stacks, by the rule check's own reading,
+before or after its route. A driver on the trunk is left as it is.
 
 The detailed router then routes what was stripped, with every other wire in
-place. A layout with neither fault passes through unchanged.
+place. A layout without slew misses passes through unchanged.
 
 Run inside OpenROAD: openroad -python -exit -threads N scripts/clock_route.py
 with FCS_BUILD and FCS_THREADS set. Reads 5_2_route.odb and
@@ -46,49 +43,10 @@ import odb  # noqa: E402
 import rule_check  # noqa: E402
 from session import ROOT, Session, fail, log  # noqa: E402
 
-ATTEMPTS = 2
-TRUNK_LAYERS = ("M6", "M7")
-# Half-width (um) of the trunk-layer guides that the second attempt lays
-# over each shape still off the trunk layers
-WIDEN_UM = 2.0
 # Reach (um) from a pin within which a leaf net's guide counts as part of the
 # pin's via stack (the global route stage's trunk_guide_reach)
 LIFT_REACH_UM = 2.0
 GATE_SIZES = ["ICGx1", "ICGx2", "ICGx3", "ICGx4", "ICGx5"]
-
-# The cell ECO's answer to DRT-1231: the router can stop on a pin of a net
-# that was not stripped, when a moved cell beside it takes the pin's access
-# points; that net's wires are stripped as well and the route runs again.
-ROUTE_PROC = r"""
-proc fcs_detailed_route {drc} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc -verbose 1} message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} {
-      return $attempt
-    }
-    if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
-      error $message
-    }
-    set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      error "$message (no instance for $pin_name)"
-    }
-    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-    if {$net eq "NULL"} {
-      error "$message (no net on $pin_name)"
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "\[fcs\] DRT-1231 on $pin_name: wires of [$net getName] stripped, route attempt [expr {$attempt + 1}]"
-  }
-}
-"""
-
 
 # The global route stage's trunk_guides_up (flow/clock_tools.tcl), for one
 # net: each guide on M2 to M5 that carries the route (longer than one gcell,
@@ -192,6 +150,10 @@ def plan_clock_changes(block, drivers, trunk):
         if all(kind == "gate" for _, _, kind in pins):
             log(f"clock slew at TT: {name} ({master}) drives only clock gates over the target, left as it is ({first})")
             continue
+        nets = {iterm.getNet().getName() for iterm in inst.getITerms() if iterm.getNet() is not None}
+        if nets & trunk:
+            log(f"clock slew at TT: {name} ({master}) is on the trunk, left as it is ({first})")
+            continue
         if master.startswith("ICG"):
             stem, _, suffix = master.partition("_")
             if stem not in GATE_SIZES or stem == GATE_SIZES[-1]:
@@ -205,9 +167,6 @@ def plan_clock_changes(block, drivers, trunk):
         source, sink_net = signal_net(inst, False), signal_net(inst, True)
         if source is None or sink_net is None:
             fail(f"clock driver {name} has no input or output net")
-        if source.getName() in trunk or sink_net.getName() in trunk:
-            log(f"clock slew at TT: {name} ({master}) is on the trunk, left as it is ({first})")
-            continue
         changes.append((inst, "lift", sink_net, f"{name} ({master}): net {sink_net.getName()} to M6/M7 guides for {first}"))
     return changes
 
@@ -254,74 +213,16 @@ def apply_clock_changes(session, block, changes, reports):
     return stripped
 
 
-def trunk_offenders(block):
-    """Trunk nets with off-layer shapes outside the pins' via stacks."""
-    found = {}
-    for net in rule_check.trace_trunk(block):
+def trunk_strays(block, trunk):
+    lines = []
+    for net in trunk:
         if net.getWire() is None:
             fail(f"trunk net {net.getName()} is not routed")
         _, strays = rule_check.stray_shapes(block, net)
-        if strays:
-            found[net.getName()] = (net, strays)
-    return found
-
-
-def add_guide(net, layer, box, made):
-    key = (layer.getName(), box)
-    if key in made:
-        return 0
-    made.add(key)
-    odb.dbGuide.create(net, layer, layer, odb.Rect(*box), False)
-    return 1
-
-
-def twin_guides(net, layers):
-    """Give every guide of the net on one trunk layer a twin on the other."""
-    guides = list(net.getGuides())
-    if not guides:
-        fail(f"trunk net {net.getName()} has no routing guides in the layout")
-    made = set()
-    for guide in guides:
-        box = guide.getBox()
-        made.add((guide.getLayer().getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
-    added = 0
-    for guide in guides:
-        name = guide.getLayer().getName()
-        if name not in layers:
-            continue
-        other = layers[TRUNK_LAYERS[1] if name == TRUNK_LAYERS[0] else TRUNK_LAYERS[0]]
-        box = guide.getBox()
-        added += add_guide(net, other, (box.xMin(), box.yMin(), box.xMax(), box.yMax()), made)
-    return added, made
-
-
-def widen_guides(block, net, strays, layers, made):
-    """Lay M6 and M7 guides over each off-layer shape, widened by WIDEN_UM."""
-    reach = int(WIDEN_UM * block.getDbUnitsPerMicron())
-    added = 0
-    for _, _, box, _ in strays:
-        wide = (box[0] - reach, box[1] - reach, box[2] + reach, box[3] + reach)
-        for layer in layers.values():
-            added += add_guide(net, layer, wide, made)
-    return added
-
-
-def describe(block, found):
-    lines = []
-    for name, (_, strays) in sorted(found.items()):
         for kind, shape_layers, box, _ in strays:
-            lines.append(f"net {name} {kind} on {'/'.join(sorted(shape_layers))} {rule_check.box_text(block, box)}")
+            lines.append(f"net {net.getName()} {kind} on {'/'.join(sorted(shape_layers))} "
+                         f"{rule_check.box_text(block, box)}")
     return lines
-
-
-def route(session, drc, lines, label):
-    attempts = session.tcl(f"fcs_detailed_route {drc}")
-    violations = "no marker file from"
-    if os.path.exists(drc):
-        with open(drc) as markers:
-            violations = sum(1 for line in markers if line.startswith("violation type"))
-    log(f"{label}: the router left {violations} violations ({attempts} router run(s))")
-    lines.append(f"router violations after {label}: {violations}")
 
 
 def main():
@@ -335,66 +236,60 @@ def main():
     # The cell ECO's session: libraries, constraints, layers and the padding
     session.tcl("set input_db 5_2_route.odb")
     session.tcl("set ::clock_tree_built 1")
-    session.tcl(f"source {ROOT}/flow/load.tcl")
-    session.tcl(f"source {ROOT}/flow/route_settings.tcl")
-    session.tcl(f"source {ROOT}/flow/clock_tools.tcl")
-    session.tcl(ROUTE_PROC)
+    session.run(f"source {ROOT}/flow/load.tcl")
+    session.run(f"source {ROOT}/flow/route_settings.tcl")
+    session.run(f"source {ROOT}/flow/clock_tools.tcl")
+    session.run(f"source {ROOT}/flow/trunk.tcl")
     session.tcl(GUIDES_UP_PROC)
     block = session.design.getBlock()
-    tech = block.getDataBase().getTech()
-    layers = {name: tech.findLayer(name) for name in TRUNK_LAYERS}
     lines = ["# generated by scripts/clock_route.py: clock drivers resized or leaf nets lifted for TT slew, "
-             "and trunk shapes off M6/M7 before and after each attempt"]
+             "and the trunk's shapes off M6/M7 before and after the route"]
 
     try:
-        trunk = {net.getName() for net in rule_check.trace_trunk(block)}
-        found = trunk_offenders(block)
+        trunk = rule_check.trace_trunk(block)
     except rule_check.CheckError as error:
         fail(f"cannot trace the trunk: {error}")
+    trunk_names = {net.getName() for net in trunk}
+    strays = trunk_strays(block, trunk)
+    log(f"trunk: {len(strays)} shapes off M6/M7 on {len(trunk)} trunk nets before")
+    lines.append(f"trunk before: {len(strays)} shapes off M6/M7")
+    lines.extend(strays)
+    if strays:
+        fail("the detailed route left trunk shapes off M6/M7")
 
     drivers = read_slew_report(os.path.join(reports, "clock_slew_tt.txt"))
-    changes = plan_clock_changes(block, drivers, trunk)
+    changes = plan_clock_changes(block, drivers, trunk_names)
     lines.append(f"clock drivers listed for TT slew: {len(drivers)}, changed: {len(changes)}")
     lines.extend(text for _, _, _, text in changes)
 
-    count = sum(len(strays) for _, strays in found.values())
-    log(f"trunk: {count} shapes off M6/M7 on {len(found)} trunk nets before")
-    lines.append(f"trunk before: {count} shapes on {len(found)} nets")
-    lines.extend(describe(block, found))
-
-    if not changes and not found:
-        log("no clock driver to mend and the trunk stays on M6/M7: the layout passes through unchanged")
-    if changes:
+    if not changes:
+        log("no clock driver to mend: the layout passes through unchanged")
+    else:
         stripped = apply_clock_changes(session, block, changes, reports)
         log(f"clock slew at TT: {len(changes)} drivers changed, {len(stripped)} nets stripped")
 
-    guides = {}
-    session.tcl(f"set_thread_count {threads}")
-    for attempt in range(1, ATTEMPTS + 1):
-        if not found and (attempt > 1 or not changes):
-            break
-        added = 0
-        for name, (net, strays) in sorted(found.items()):
-            if name not in guides:
-                twins, made = twin_guides(net, layers)
-                guides[name] = made
-                added += twins
-            else:
-                added += widen_guides(block, net, strays, layers, guides[name])
-            if net.getWire() is not None:
-                odb.dbWire.destroy(net.getWire())
-        log(f"route attempt {attempt}: {len(found)} trunk nets stripped, {added} guides added on M6/M7")
-        route(session, f"{reports}/clock_route_drc_{attempt}.rpt", lines, f"attempt {attempt}")
-        found = trunk_offenders(block)
-        count = sum(len(strays) for _, strays in found.values())
-        log(f"route attempt {attempt}: {count} trunk shapes off M6/M7 on {len(found)} nets after")
-        lines.append(f"trunk after attempt {attempt}: {count} shapes on {len(found)} nets")
-        lines.extend(describe(block, found))
+        # Route what was stripped, with the trunk held
+        session.tcl(f"set_thread_count {threads}")
+        session.tcl("set trunk {" + " ".join(sorted(trunk_names)) + "}")
+        drc = f"{reports}/clock_route_drc.rpt"
+        attempts = session.run(f"detailed_route_held [ord::get_db_block] $trunk {drc}")
+        if not os.path.exists(drc):
+            fail(f"the router wrote no marker file {drc}")
+        with open(drc) as markers:
+            violations = sum(1 for line in markers if line.startswith("violation type"))
+        log(f"route: the router left {violations} violations ({attempts} router run(s))")
+        lines.append(f"router violations: {violations}")
+        strays = trunk_strays(block, trunk)
+        log(f"trunk: {len(strays)} shapes off M6/M7 after the route")
+        lines.append(f"trunk after: {len(strays)} shapes off M6/M7")
+        lines.extend(strays)
+        if strays:
+            fail("the trunk left M6/M7 while it was held")
 
     with open(os.path.join(reports, "clock_route.txt"), "w") as report:
         report.write("\n".join(lines) + "\n")
     session.tcl(f"write_db {build}/5_2_clock.odb")
-    log(f"wrote 5_2_clock.odb: {len(changes)} clock drivers changed, {count} trunk shapes off M6/M7")
+    log(f"wrote 5_2_clock.odb: {len(changes)} clock drivers changed, trunk on M6/M7")
 
 
 main()

@@ -28,6 +28,13 @@ class Session:
     def tcl(self, command):
         return self.design.evalTclString(command)
 
+    def run(self, command):
+        """Evaluate a Tcl command and stop the stage on its error."""
+        self.tcl(f"set fcs_status [catch {{{command}}} fcs_result]")
+        if self.tcl("set fcs_status") != "0":
+            fail(f"{command.split()[0]}: {self.tcl('set fcs_result')}")
+        return self.tcl("set fcs_result")
+
     def setting(self, name):
         return self.tcl(f"set {name}")
 

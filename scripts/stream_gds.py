@@ -79,5 +79,9 @@ if vias == 0:
     errors += 1
 if errors:
     sys.exit(1)
-result.write(out_path)
+
+# Write without timestamps, so that one layout always gives the same bytes
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+result.write(out_path, options)
 log(f"wrote {out_path}: {result.cells()} cells, {vias} via cells")

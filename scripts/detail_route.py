@@ -1,0 +1,176 @@
+#!/usr/bin/env python3
+"""Detailed route, trunk first (flow stage detail_route)
+
+The clock trunk is routed on its own before any other net (stage
+trunk_route), on its M6/M7 guides with each guide given a twin on the other
+trunk layer, so that a track change can stay on M6/M7. Nothing else is
+routed yet, so the router has no reason to leave the trunk layers. The
+trunk's shapes off M6/M7 outside the pins' via stacks, by the rule check's
+own reading, must then be zero, or the stage fails.
+
+Every other net routes in a session of its own (stage detail_route), with the
+trunk held as special wiring (flow/trunk.tcl), which is released before the
+database is written. Run in the session that routed the trunk, that route
+stopped on DRT-0218 for the nets that had been hidden, so each route has a
+session of its own.
+
+Run inside OpenROAD: openroad -python -exit -threads N scripts/detail_route.py
+trunk|signals, with FCS_BUILD, FCS_THREADS and FCS_ROUTE_ITERATIONS set. The
+trunk route reads 5_1_grt.odb and writes 5_2_trunk.odb and
+reports/route_trunk.txt; the signal route reads 5_2_trunk.odb and writes
+5_2_route.odb.
+"""
+
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import odb  # noqa: E402
+import rule_check  # noqa: E402
+from session import ROOT, Session, fail, log  # noqa: E402
+
+TRUNK_LAYERS = ("M6", "M7")
+
+
+def twin_guides(net, layers):
+    guides = list(net.getGuides())
+    if not guides:
+        fail(f"trunk net {net.getName()} has no routing guides")
+    made = set()
+    for guide in guides:
+        box = guide.getBox()
+        made.add((guide.getLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    added = 0
+    for guide in guides:
+        name = guide.getLayer().getName()
+        if name not in TRUNK_LAYERS:
+            continue
+        other = TRUNK_LAYERS[1] if name == TRUNK_LAYERS[0] else TRUNK_LAYERS[0]
+        box = guide.getBox()
+        key = (other, box.xMin(), box.yMin(), box.xMax(), box.yMax())
+        if key in made:
+            continue
+        made.add(key)
+        odb.dbGuide.create(net, layers[other], layers[other], odb.Rect(*key[1:]), False)
+        added += 1
+    return added
+
+
+def trunk_strays(block, nets):
+    lines = []
+    for net in nets:
+        if net.getWire() is None:
+            fail(f"trunk net {net.getName()} is not routed")
+        _, strays = rule_check.stray_shapes(block, net)
+        for kind, shape_layers, box, _ in strays:
+            lines.append(f"net {net.getName()} {kind} on {'/'.join(sorted(shape_layers))} "
+                         f"{rule_check.box_text(block, box)}")
+    return lines
+
+
+def shape_count(nets):
+    return sum(sum(1 for _ in rule_check.wire_shapes(net.getWire())) for net in nets)
+
+
+def violations(path):
+    if not os.path.exists(path):
+        fail(f"the router wrote no marker file {path}")
+    with open(path) as markers:
+        return sum(1 for line in markers if line.startswith("violation type"))
+
+
+def open_session(input_db):
+    session = Session()
+    session.tcl(f"set input_db {input_db}")
+    session.tcl("set ::clock_tree_built 1")
+    for script in ("load.tcl", "route_settings.tcl", "clock_tools.tcl", "trunk.tcl"):
+        session.run(f"source {ROOT}/flow/{script}")
+    block = session.design.getBlock()
+    try:
+        trunk = rule_check.trace_trunk(block)
+    except rule_check.CheckError as error:
+        fail(f"cannot trace the trunk: {error}")
+    session.tcl("set trunk {" + " ".join(net.getName() for net in trunk) + "}")
+    return session, block, trunk
+
+
+def route_trunk(build, reports, threads, iterations):
+    session, block, trunk = open_session("5_1_grt.odb")
+    tech = block.getDataBase().getTech()
+    layers = {name: tech.findLayer(name) for name in TRUNK_LAYERS}
+
+    # Twin the trunk guides on M6/M7
+    added = sum(twin_guides(net, layers) for net in trunk)
+    log(f"trunk: {len(trunk)} nets, {added} twin guides added on M6/M7")
+
+    # Route the trunk alone
+    session.tcl("set keep [dict create]; foreach name $trunk { dict set keep $name 1 }")
+    session.run(f"set_thread_count {threads}")
+    hidden = session.run("llength [set hidden [hide_signal_nets [ord::get_db_block] $keep]]")
+    log(f"trunk route: {hidden} other signal nets hidden from the router")
+    drc = f"{reports}/route_trunk_drc.rpt"
+    session.run(f"detailed_route -output_drc {drc} -droute_end_iter {iterations} -verbose 1")
+    session.run("show_signal_nets $hidden")
+
+    # Judge the trunk by the rule check's reading
+    trunk_violations = violations(drc)
+    strays = trunk_strays(block, trunk)
+    shapes = shape_count(trunk)
+    summary = (f"trunk route: {trunk_violations} router violations, {shapes} shapes, "
+               f"{len(strays)} shapes off M6/M7 outside the pins' via stacks")
+    log(summary)
+    with open(os.path.join(reports, "route_trunk.txt"), "w") as out:
+        out.write("\n".join(["# generated by scripts/detail_route.py trunk", summary] + strays) + "\n")
+    if strays or trunk_violations:
+        fail("the trunk's own route left shapes off M6/M7 or router violations")
+    session.write_db(f"{build}/5_2_trunk.odb")
+
+
+def clear_access_points(block):
+    for iterm in block.getITerms():
+        iterm.clearPrefAccessPoints()
+    for point in list(block.getAccessPoints()):
+        odb.dbAccessPoint.destroy(point)
+
+
+def route_signals(build, reports, threads, iterations):
+    session, block, trunk = open_session("5_2_trunk.odb")
+    shapes = shape_count(trunk)
+
+    # Drop the trunk route's access points
+    # They cover the trunk's pins alone, and the router, which takes stored
+    # access points as its own, stopped on signal 11 in dbITerm::setAccessPoint
+    # when it wrote them back.
+    clear_access_points(block)
+
+    # Route every other net around the held trunk
+    session.run(f"set_thread_count {threads}")
+    session.run("hold_trunk [ord::get_db_block] $trunk")
+    session.run(f"detailed_route -output_drc {reports}/route_drc.rpt -droute_end_iter {iterations} -verbose 1")
+    session.run("release_trunk [ord::get_db_block] $trunk")
+    strays = trunk_strays(block, trunk)
+    log(f"detailed route: {violations(reports + '/route_drc.rpt')} router violations; trunk "
+        f"{shape_count(trunk)} shapes, {len(strays)} off M6/M7")
+    if strays or shape_count(trunk) != shapes:
+        fail("the trunk changed while it was held")
+    session.write_db(f"{build}/5_2_route.odb")
+
+
+def main():
+    build = os.environ.get("FCS_BUILD")
+    threads = os.environ.get("FCS_THREADS")
+    iterations = os.environ.get("FCS_ROUTE_ITERATIONS")
+    if not build or not threads or not iterations:
+        fail("FCS_BUILD, FCS_THREADS and FCS_ROUTE_ITERATIONS must be set")
+    if len(sys.argv) != 2 or sys.argv[1] not in ("trunk", "signals"):
+        fail("usage: detail_route.py trunk|signals")
+    reports = os.path.join(build, "reports")
+    os.makedirs(reports, exist_ok=True)
+    if sys.argv[1] == "trunk":
+        route_trunk(build, reports, threads, iterations)
+    else:
+        route_signals(build, reports, threads, iterations)
+
+
+main()
