@@ -361,3 +361,67 @@ case as found there, the fix and the run that judged it.
        +11.2 ps at FF alone. Release-1.5, one unbroken ``make signoff`` of d347633: the ECO read +1.8 ps at FF
        and inserted 3 hold buffers; the finish stage read the worst FF hold at +10.1 ps, sign-off +9.7 ps, and
        SIGNOFF PASS. Closed.
+
+Hand-off review
+---------------
+
+Release 1.5 was read as the chip team and a block owner would take it over. Each row gives the case, the fix, and
+the run that judged it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, result
+   * - H1
+     - The Liberty views are optimistic against flat timing: at SS 42.4 ps of setup at the clocked inputs (the view
+       generator leaves the 5% derates out), 29.6 ps of hold at the outputs (one clock-to-output, the latest) and
+       409 ps at the raw resets (a setup arc that credits the clock tree). A chip closed on them can miss hold.
+     - serious
+     - The view stage measures every input check again with the SDC's derates, writes a late and an early view per
+       corner (latest and earliest clock-to-output), gives each raw reset a wire-plus-setup arc without clock
+       credit, and hands ``fcs_resets.sdc`` with the resets' bound to the chip. The read-back reads the late view
+       with ``-max`` and the early one with ``-min``.
+     - views5, on release 1.5's final database: ``make views-readback`` PASS at SS, TT and FF (788, 788 and 715
+       problems before); largest optimism +1.4 ps (output setup, ``cfg_rdata[20]``), within the 5 ps tolerance.
+       The old view read as both late and early fails (788 problems). Release 1.6: see its record.
+   * - H2
+     - Two builds of one commit give two layouts from the tree stage on: ``optimize_mirroring`` mirrored 31,237,
+       31,238 or 31,240 cells from one legalised placement, so a rebuild gives a layout that was never signed off.
+     - serious
+     - The mirroring pass is dropped after the tree's and the skew trim's repairs. The GDS is written without
+       timestamps. ``scripts/repeat_stage.sh`` runs any stage again on a build's input and compares the outputs.
+     - Release 1.6: every stage run twice on the same input, outputs compared byte for byte (record
+       release-1.6).
+   * - H3
+     - The integration guide carried release 1.3's figures.
+     - moderate
+     - Every figure comes from the release run and names it.
+     - Release 1.6's figures in the guide (record release-1.6).
+   * - H4
+     - The README was 18.7 KB with six release sections and relied on tags that do not travel with the branch.
+     - moderate
+     - A short README, and a release list that names each release by its commit.
+     - README 5.5 KB; ``runs/releases.rst``. Done.
+   * - H5
+     - Mutant 32 survives, and its equivalence at the ports was argued from the RTL only.
+     - moderate
+     - A formal check of the channel against a copy with any one "die has a read" term forced (``make
+       check-mutant32``).
+     - ``make check-mutant32``: PASS in 179 s (induction); the same term held at 0 fails, outputs apart in cycle
+       9. The mutants group still counts mutant 32 as surviving (29 of 30), since its own proof did not decide it.
+   * - H6
+     - A clean build of 9b05f86 failed the rule check with 3 trunk segments off M6/M7: the trunk's layers were
+       mended after the router by a bounded number of retries.
+     - serious
+     - The trunk routes alone on its M6/M7 guides before any other net (stage ``trunk_route``) and must have no
+       shape off M6/M7 there, or the stage fails. Every later detailed route holds it as fixed special wiring. The
+       rule check runs on the detailed route's own output (stage ``route_rule_check``); the clock repair keeps
+       slew only.
+     - On release 1.5's global routes, run by hand: trunk route 0 violations and 0 shapes off M6/M7, detailed
+       route 0 violations with the trunk unchanged (1,248 shapes), rule check PASS on ``5_2_route.odb`` and on the
+       final database after the clock repair and both ECOs. Release 1.6: see its record.

@@ -58,6 +58,21 @@ set at every corner. The three SPEF files therefore hold the same extraction, wr
 corner's name. The SDC files are the block's constraints as the flow reads them, with the reference pins of the
 port budgets resolved, for timing the block flat with ``fcs.v`` and a SPEF.
 
+Each corner has two timing views. ``fcs_SS.lib``, ``fcs_TT.lib`` and ``fcs_FF.lib`` are the late views, with the
+latest clock-to-output of each output, and ``fcs_SS_early.lib`` and so on are the early views, with the earliest.
+Both carry the same setup and hold checks at the inputs, which already include the block's 5% on-chip variation.
+Read the late view for max analysis and the early view for min analysis of the same corner, for example
+``read_liberty -max fcs_SS.lib`` and ``read_liberty -min fcs_SS_early.lib``. The clock-to-output arcs carry no
+derate, so your own ``set_timing_derate -cell_delay`` scales them as it would the block's cells. Do not derate the
+checks again.
+
+The raw resets enter two-stage synchronisers at the D pin of the first stage: ``rst_n`` the synchroniser
+``u_core_reset`` on ``clk``, and ``cfg_rst_n`` the synchroniser ``u_port_reset`` on ``cfg_clk``. The view gives each
+reset a setup arc made of that wire and the first stage's setup time, with no credit for the block's clock tree.
+Set ``fcs_instance`` to the block's instance path and source ``fcs_resets.sdc``, which bounds each reset through
+the block pin to 1,176 ps regardless of clock latency and removes its hold check. Without it the arc is timed as a
+clocked input, which is pessimistic.
+
 The SRAMs have no layout in the kit, so their two cells (``fakeram_256x64`` and ``fakeram7_128x64``) are empty
 in ``fcs.gds``. Their timing has a typical view only, so every timing figure that runs through an SRAM is an
 estimate, and so are the SRAMs' share of the power and the IR drop.
@@ -263,37 +278,29 @@ mode hold ``scan_mode`` and ``scan_en`` low. The clock gates are opened by ``sca
 What the views were checked for
 -------------------------------
 
-Release 1.5's read-back (``make views-readback``, status 2) passed the abstract and the GDS with 0 problems and
-failed the Liberty views by their 5 ps tolerance at every corner, with 788, 788 and 715 problems at SS, TT and FF.
-These are release 1.3's counts. The largest differences printed were hold at the inputs, with the view optimistic
-by 31.6 ps at SS, 24.1 ps at TT and 19.0 ps at FF. The breakdown by class was not run again on release 1.5.
+``make views-readback`` reads each view back in the tool that will use it. The abstract reads into OpenROAD with
+the kit's technology LEF, and its 467 signal pins must match the pin order and the netlist's ports one for one, by
+name, direction, layer, edge and position. The GDS reads into KLayout with one top cell, ``fcs``, whose outline
+equals the abstract's size. Each SPEF must annotate every driver with a load in OpenSTA.
 
-The rest of this section, its table included, is from run release-1.3's read-back and will be replaced by a later
-run's. ``make views-readback`` read release 1.3's views back. The abstract read into OpenROAD with the kit's
-technology LEF, and its 467 signal pins match the pin order and the netlist's ports one for one, by name,
-direction, layer, edge and position. The GDS read into KLayout with one top cell, ``fcs``, whose outline equals the
-abstract's size. Each SPEF annotated every driver with a load in OpenSTA (at SS, 540 drivers without a load are
-unannotated and none with one).
+Each corner's Liberty views are compared in OpenSTA with the flat netlist and SPEF of that corner, under the same
+SDC, and fail at more than 5 ps in either direction with the SDC's derates in. The late view is read with
+``read_liberty -max`` and the early view with ``-min``, and the view side takes ``fcs_resets.sdc`` in place of the
+SDC's own reset lines. The figures below are view slack less flat slack, so a positive figure is optimistic.
 
-Each Liberty view was compared in OpenSTA with the flat netlist and SPEF of its corner, under the same SDC. The
-timing views are not exact, and you must allow for the differences below (view slack less flat slack, so a
-positive figure means that the view is optimistic):
+======  ======================================  ======================================  ==============================
+Corner  Most optimistic                         Most pessimistic                        Most pessimistic, no derates
+======  ======================================  ======================================  ==============================
+SS      +1.4 ps (output setup, cfg_rdata[20])   -1.3 ps (output hold, cfg_rdata[20])    -42.4 ps (ftl_data[127] setup)
+TT      +1.4 ps                                 -1.2 ps                                 -31.0 ps
+FF      +1.3 ps                                 -1.2 ps                                 -24.1 ps
+======  ======================================  ======================================  ==============================
 
-======  =============  ================  ===========  ============  ============
-Corner  Setup, inputs  Setup, raw        Hold,        Hold,         Setup,
-        (clocked)      resets            inputs       outputs       outputs
-======  =============  ================  ===========  ============  ============
-SS      +42.4 ps       +409.2 ps         +32.2 ps     +29.6 ps      +1.4 ps
-TT      +31.0 ps       +308.1 ps         +24.2 ps     +19.8 ps      +1.4 ps
-FF      +24.0 ps       +250.7 ps         +19.4 ps     +14.1 ps      +1.3 ps
-======  =============  ================  ===========  ============  ============
-
-The view generator sets the 5% on-chip variation aside while it measures, so the setup and hold checks at the
-inputs lack it. Without derates on either side the inputs agree within 0.05 ps. A view has one clock-to-output
-delay for each output, the latest, so hold at the outputs is optimistic by the spread between the earliest and the
-latest clock-to-output. The raw resets are bounded regardless of clock latency inside the block, which a view
-cannot express, so their figure is the clock latency. Time your chip flat with ``fcs.v`` and the corner's SPEF
-(``read_spef -path`` with the block's instance) for sign-off, and use the views for planning with these margins.
+The inputs agree within 0.05 ps with the derates, and the raw resets agree exactly. Without derates the views are
+pessimistic at the inputs by the 5% that they carry. The 1.4 ps of output setup comes from the clock-to-output
+table, which the view takes at the model's load and which reads about 1.4 ps low at the SDC's 5 fF load.
+These figures are from run views5, the views of release 1.5's final database written again with the present view
+generator.
 
 Known weaknesses
 ----------------
