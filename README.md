@@ -12,7 +12,11 @@ read, program, suspend and resume commands to 16 channel sequencers of 8 dies ea
 The RTL is frozen at 55b1483. Release 1.5, commit d347633, is signed off. One unbroken `make signoff` from an empty
 build folder gave `SIGNOFF PASS fcs: 28 passed`, the release bars passed, and every own check passed (record
 `runs/release-1.5.rst`). That stands for its own build only, because a later clean build of the same flow failed
-the rule check. The figures below are those of run release-1.5 unless a row names another run.
+the rule check. Release 1.6 (commit ac192c3) is being built: the trunk routes alone on M6/M7 before any other net and is held
+through every later route, the tree and skew stages no longer mirror cells, and the Liberty views carry the
+derates, an early view and the resets' bound. Its build had 0 trunk shapes off M6/M7 on the detailed route's own
+output, and the stages run twice so far wrote the same bytes. Until its record lands, the figures below are those
+of run release-1.5 unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -41,19 +45,20 @@ Closed: the specification, models, RTL, bench, constraints, the flow to GDS, the
 read-back, and sign-off with every own check on releases 1.4 and 1.5. What the chip team must allow for is
 listed in the integration guide. Open in the flow and the bench:
 
-* The trunk's layers are mended by retries: a clean build of 9b05f86 failed the rule check (3 segments off M6/M7).
-* One commit gives different layouts from the tree stage on (`optimize_mirroring`, see `runs/releases.rst`).
+* Release 1.5's trunk layers were mended by retries, and a clean build of 9b05f86 failed the rule check (3 segments
+  off M6/M7); release 1.6 routes the trunk first and holds it.
+* Release 1.5's builds differ from the tree stage on (`optimize_mirroring`); release 1.6 drops the pass.
 * A flow session picks one reference register for SS and FF, sign-off one per corner (design review C13).
 * The top-level clock gates share the `clk` port net, so paths between branches get no reconvergence credit.
 * The detailed router's first iteration leaves about 18,000 violations, and an ECO re-checks the whole block.
 * The global route keeps the repair round of best worst slack, which can have more total negative slack.
-* The clock repair stage keeps its own copy of `trunk_guides_up`, to be kept alike with `flow/clock_tools.tcl`.
+* The clock repair stage keeps its own copy of `trunk_guides_up` for leaf nets, to be kept alike with `flow/clock_tools.tcl`.
 * The TT clock-pin slew is judged once, after the detailed route, and a leaf that spreads too far is not split.
 * The ECO's router can stop with DRT-1231, and the retry costs one more whole-block route.
 * The tree stage spends about 45 of its 78 minutes on setup at the cloned clock gates' enables.
 * The ECO's own repair times estimated wires and missed 8.8 ps of setup that the extraction showed (route7).
 * The bench's stimulus bounds `cycles_per_read`, so 1.25 is not the block's ceiling.
-* Mutant 32 survives. That it changes nothing at the ports is argued from the RTL, not proved.
+* Mutant 32 survives in sign-off's mutants group; `make check-mutant32` proves it equal at the channel's ports.
 * The channel pick model checks two and one suspends per program, not four.
 * The store row's extra M8 halves the M8 pitch over the whole block (one stripe set per grid).
 * The idle-power bench is built by Verilator unoptimised and needs the project's own flop models.
