@@ -39,9 +39,88 @@ last iteration (25 min 34 s, 29.2 GB peak), trunk unchanged; rule check PASS on
 ``5_2_route.odb`` and on ``6_final.odb``; the finish stage read setup +12.2 ps
 at SS and hold +9.0 ps at FF. Sign-off did not run on this trial.
 
-Build 1: commit ac192c3
------------------------
+Build 1: commit ac192c3 (SIGNOFF FAIL)
+--------------------------------------
 
 A fresh clone, ``build`` a link to an empty cache folder, ``make signoff``
-started at 17:57:26 and left alone. Its figures follow here once the run has
-ended.
+started at 17:57:26 and was left alone. It ended with status 2 at 21:14:26;
+the GDS was written at 20:38:01, 2 hours 41 minutes after the start. The
+flow ran on 8 threads and the detailed router on 12. The machine was shared:
+the trial above ran its signal route and later stages during this build's
+global placement to skew, and the repeat runs below ran beside it.
+
+==================  =========  ================================================
+Stage               Time       Notes
+==================  =========  ================================================
+synth               229 s
+floorplan           14 s
+global_place        773 s
+stitch              6 s
+place               156 s
+cts                 2,225 s    no mirroring: legalised HPWL 473,053 um kept
+skew                611 s      setup -0.1 ps, hold +15.0 ps at FF (estimates)
+global_route        1,505 s    round 2 kept: setup -13.5 ps at SS
+trunk_route         184 s      0 violations, 1,264 shapes, 0 off M6/M7
+detail_route        1,482 s    17,681 violations at iteration 0, 0 at the end
+route_rule_check    89 s       PASS: 0 trunk segments off M6/M7
+extract_route       32 s
+clock_slew          40 s       worst TT clock pin 62.5 ps, 6 over 56 ps
+clock_route         779 s      2 leaf nets lifted, 0 violations, trunk held
+extract_clock       34 s
+clock_slew_after    41 s       worst TT clock pin 49.1 ps, 0 over 56 ps
+eco_vt              98 s       1 driver to SLVT for slew; setup +11.8 ps
+eco                 1,151 s    1 driver resized, 1 hold buffer, 0 violations
+finish              155 s      setup +11.8 ps at SS, hold +8.7 ps at FF
+gds                 19 s
+==================  =========  ================================================
+
+Sign-off (``signoff run signoff/fcs.toml --out build/signoff/fcs-full -j 8
+--record``, from ``make signoff``) failed in two groups::
+
+  FAIL  routing      5 of 9 items passed, 1563 s
+        fail rules/Corner_Spacing/M3: 2 ... delaynet_123_clk and net10619 at 161.487 102.667 um
+        fail rules/Corner_Spacing/M4: 7 ... _018113_ and clk at 81.625 85.332 um ...
+        fail rules/Lef58EolKeepOut/M4: 3 ... _019293_ and clknet_leaf_2_clk at 29.353 101.952 um ...
+        fail rules/Lef58SpacingEndOfLine/M4: 1 ... _019293_ and clknet_leaf_2_clk at 29.353 101.964 um
+  FAIL  drc          3 of 5 items passed, 1599 s
+        fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (161.49, 102.67)
+        fail rule/M4.S.2: 2 of 'Min. horizontal spacing between M4 : 40nm' at (29.34, 101.96), (29.36, 101.96)
+  SIGNOFF FAIL fcs (not signed off): 26 passed; failed: routing, drc; not applicable: frozen, antenna,
+  rebuilt, levels, faults, record
+
+Every other group passed: lock, size, structure, design, crossings, equiv,
+lvs, placement, coverage, bench, grid, power, electrical, parasitics, slack,
+corners, ir, macros, rtl, gatesim, mutants, constrained, clocks, exceptions,
+sdc and goals. Its figures: setup +11.8 ps at SS, hold +8.5 ps at FF and
++13.8 ps at SS, TT clock-pin slew 49.1 ps, IR drop 1.755% (12.3 mV), 58.04
+mW, 0 of 79,733 signal nets open, 0 shorts, 79,251 placed cells. Every own
+check passed: rule check 0 trunk segments off M6/M7, 0 unpadded pin-dense
+instances, 0 shapes on reserved tracks; clock skew 54.2 ps (SS) and 39.5 ps
+(FF); SLVT 0.97% (766 of 79,251); idle power 10.41%; shifted-offset IR 1.56%;
+scan shift 16 of 16 chains; reset X check; floorplan check 33 of 33.
+``runs/signoff.csv`` keeps release 1.5's figures, since this run did not pass.
+The layout picture is ``runs/release-1.6_layout.png``.
+
+Cause. All 13 routing markers pair a trunk net with another net, on M3 or
+M4, where the trunk's via stacks climb from the cell pins to M6. While the
+trunk was held as special wiring, the detailed router kept the other nets off
+its shapes (0 shorts) but did not apply corner spacing and the end-of-line
+rules against them, and its own check counted 0 violations. The flow's held
+route therefore leaves rule breaks that only sign-off sees. The trial on
+release 1.5's layout did not run sign-off, so this was first seen here. The
+next step is a last detailed route with the trunk released, so that the
+router checks these rules against the trunk's own shapes, judged by the rule
+check on its output; it was not run in this session.
+
+Trunk layers. The rule check on the detailed route's own output, before any
+repair, passed with 0 trunk segments off M6/M7, as did the trunk route, the
+clock repair (before and after its route) and the rule check on the final
+database.
+
+Timing and wire length against release 1.5. Without mirroring the
+legalised HPWL after the tree stays at 473,053 um, where release 1.5's pass
+took it to 465,149 um (-1.7%); the routed wire length is 545,085 um against
+544,446 um (+0.1%). Setup on the extracted routes before the swap was +11.8
+ps against release 1.5's +15.6 ps; the trial on release 1.5's own placement
+with the new route read +12.2 ps, so the route order, not the dropped
+mirroring, accounts for most of the 3.8 ps. The two were not separated further.
