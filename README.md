@@ -9,14 +9,17 @@ read, program, suspend and resume commands to 16 channel sequencers of 8 dies ea
 
 ## Status
 
-The RTL is frozen at 55b1483. Release 1.5, commit d347633, is signed off. One unbroken `make signoff` from an empty
-build folder gave `SIGNOFF PASS fcs: 28 passed`, the release bars passed, and every own check passed (record
-`runs/release-1.5.rst`). That stands for its own build only, because a later clean build of the same flow failed
-the rule check. Release 1.6 (commit ac192c3) is being built: the trunk routes alone on M6/M7 before any other net and is held
-through every later route, the tree and skew stages no longer mirror cells, and the Liberty views carry the
-derates, an early view and the resets' bound. Its build had 0 trunk shapes off M6/M7 on the detailed route's own
-output, and the stages run twice so far wrote the same bytes. Until its record lands, the figures below are those
-of run release-1.5 unless a row names another run.
+The RTL is frozen at 55b1483. Release 1.5, commit d347633, is the last release that is signed off: one unbroken
+`make signoff` from an empty build folder gave `SIGNOFF PASS fcs: 28 passed`, the release bars passed, and every
+own check passed (record `runs/release-1.5.rst`). That stands for its own build only, because a later clean build
+of the same flow failed the rule check.
+
+Release 1.6's build, commit ac192c3, is not signed off: `SIGNOFF FAIL fcs (not signed off): 26 passed; failed:
+routing, drc` (record `runs/release-1.6.rst`). It routes the trunk alone on M6/M7 first (0 segments off M6/M7 on
+the detailed route's own output), but while the trunk was held as special wiring the router left 13 corner-spacing
+and end-of-line breaks against it that sign-off's routing and drc checks found. Every other group and every own
+check passed (setup +11.8 ps, hold +8.5 ps at FF). The figures below are those of run release-1.5 unless a row
+names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -41,13 +44,16 @@ of run release-1.5 unless a row names another run.
 
 ## Closed and open
 
-Closed: the specification, models, RTL, bench, constraints, the flow to GDS, the views with a clean LEF and GDS
-read-back, and sign-off with every own check on releases 1.4 and 1.5. What the chip team must allow for is
+Closed: the specification, models, RTL, bench, constraints, the flow to GDS, sign-off with every own check on
+releases 1.4 and 1.5, the views' read-back within 5 ps at every corner with early and late views (run views5, on
+release 1.5's database), the trunk on M6/M7 at the detailed route's own output (release 1.6), and a proof that
+mutant 32 changes nothing at the channel's ports. What the chip team must allow for is
 listed in the integration guide. Open in the flow and the bench:
 
-* Release 1.5's trunk layers were mended by retries, and a clean build of 9b05f86 failed the rule check (3 segments
-  off M6/M7); release 1.6 routes the trunk first and holds it.
-* Release 1.5's builds differ from the tree stage on (`optimize_mirroring`); release 1.6 drops the pass.
+* Release 1.6's held trunk lets the router break corner spacing and end-of-line rules against it (13 markers).
+* Release 1.5's trunk layers were mended by retries; a clean build of 9b05f86 failed the rule check on them.
+* Release 1.5's builds differ from the tree stage on (`optimize_mirroring`); release 1.6 drops the pass, and its
+  stages repeat byte for byte as far as `runs/release-1.6.rst` gives.
 * A flow session picks one reference register for SS and FF, sign-off one per corner (design review C13).
 * The top-level clock gates share the `clk` port net, so paths between branches get no reconvergence credit.
 * The detailed router's first iteration leaves about 18,000 violations, and an ECO re-checks the whole block.
@@ -84,6 +90,7 @@ Icarus Verilog 13 and pytest. `make model` also needs `rumur`, which this machin
 | `make views-only BUILD=...` | Views of a build's final database alone |
 | `make views-readback BUILD=...` | Read-back of the views in OpenROAD, OpenSTA and KLayout |
 | `make check-status-queue` | White-box check of the status queue's bound |
+| `make check-mutant32` | Proof that mutant 32 is equal at the channel's ports, 3 to 5 minutes, outside CI |
 | `make model` | The Murphi models, outside CI |
 
 The flow runs on 8 threads and the detailed router on 12, and `build/` may be a link to a cache folder.
