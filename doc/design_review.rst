@@ -424,4 +424,7 @@ the run that judged it.
        slew only.
      - On release 1.5's global routes, run by hand: trunk route 0 violations and 0 shapes off M6/M7, detailed
        route 0 violations with the trunk unchanged (1,248 shapes), rule check PASS on ``5_2_route.odb`` and on the
-       final database after the clock repair and both ECOs. Release 1.6: see its record.
+       final database after the clock repair and both ECOs. Release-1.6 build 1 (ac192c3): trunk route 0 off
+       M6/M7, rule check PASS on ``5_2_route.odb`` and on the final database, but SIGNOFF FAIL in routing and
+       drc: 13 corner-spacing and end-of-line markers between trunk via stacks and other nets on M3/M4, which
+       the router does not check against held special wiring. Open: a last route with the trunk released.

@@ -9,6 +9,7 @@ commit that added the record.
 =======  =========  ==========  ==============  ==================
 Release  Commit     Date        Signed off      Record
 =======  =========  ==========  ==============  ==================
+1.6      ac192c3    2026-12-23  no              release-1.6
 1.5      d347633    2026-12-23  yes             release-1.5
 1.4      97bf103    2026-12-23  yes (build 3)   release-1.4
 1.3      235f670    2026-12-22  yes             release-1.3
@@ -16,6 +17,21 @@ Release  Commit     Date        Signed off      Record
 1.1      a56eadb    2026-12-22  no              release-1.1
 1.0      561b19e    2026-12-21  no              release-1.0
 =======  =========  ==========  ==============  ==================
+
+Release 1.6
+-----------
+
+Commit ac192c3, one unbroken ``make signoff`` from an empty build folder, 2 hours 41 minutes to the GDS on a shared
+machine. Sign-off::
+
+  SIGNOFF FAIL fcs (not signed off): 26 passed; failed: routing, drc; not applicable: frozen, antenna, rebuilt,
+  levels, faults, record
+
+The trunk routes alone on M6/M7 before any other net and is held as special wiring through every later route, so
+the rule check passed on the detailed route's own output. The router does not apply corner spacing and end-of-line
+rules against the held wiring, and sign-off found 13 such markers (3 in its drc). Every other group and every own
+check passed, with setup +11.8 ps and hold +8.5 ps at FF. The tree and skew stages no longer mirror cells, and the
+view generator writes early and late views with the derates in. Release 1.5 stays the last signed-off release.
 
 Release 1.5
 -----------

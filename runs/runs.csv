@@ -52,3 +52,4 @@ release-1.4 build 2 continued,"build 2 continued at 2959268 (ECO hold margin of 
 release-1.4 reference-register trial,"build 2 layout with the SPEF read before the SDC: swap stage, ECO, finish, GDS by hand, then sign-off; beside build 3",signoff,+12.3,0.0,+8.4 (FF),0,0,,,"eco_vt 113 s, eco 1,276 s, finish 167 s; flow FF hold +1.2 ps before the ECO (+2.8 ps with the SDC first); 3 hold buffers; SIGNOFF PASS (29 passed); verdict in runs/release-1.4.rst"
 release-1.4 build 3,"one unbroken make signoff from an empty build folder on 97bf103 (flow of 2959268); beside the reference-register trial and release 1.5 build 1",signoff,+11.0,0.0,+6.2 (FF),0,0,,79329,"to GDS 9,475 s (2 h 38 min) on a shared machine; cts 2,289, global route 1,682, detailed route 1,520, clock_route 774, eco 1,255 s; 2 hold buffers; SIGNOFF PASS (28 passed), every own check PASS; verdict in runs/release-1.4.rst"
 release-1.5 build 1,"one unbroken make signoff from an empty build folder on d347633 (SPEF read before the SDC in the timing ECOs); beside release 1.4 build 3 and its release sign-off",signoff,+15.6,0.0,+9.7 (FF),0,0,,79330,"to GDS 10,538 s (2 h 56 min) on a shared machine; cts 2,546, global route 1,757, detailed route 1,716, clock_route 1,216, eco 1,205 s; 3 hold buffers; flow FF hold 10.1 ps against sign-off 9.7 ps; SIGNOFF PASS (28 passed), every own check PASS; verdict in runs/release-1.5.rst"
+release-1.6 build 1,"one unbroken make signoff from an empty build folder on ac192c3 (trunk routed first and held, no mirroring); beside the repeat runs","signoff (FAIL: routing, drc)",+11.8,0.0,+8.5 (FF),0,"0 router; 13 sign-off routing markers, 3 drc",,79251,"stages to GDS 9,626 s, GDS 2 h 41 min after the start, on a shared machine; cts 2,225, global route 1,505, trunk route 184, detailed route 1,482, clock_route 779, eco 1,151 s; 1 hold buffer; SIGNOFF FAIL (26 passed; routing, drc), every own check PASS; verdict in runs/release-1.6.rst"
