@@ -40,9 +40,11 @@ File                       Content                                              
 =========================  ==========================================================  ====================
 ``fcs.gds``                routed layout, top cell ``fcs``                             131.0 MB
 ``fcs.lef``                abstract: pins, supply pins and obstructions                120.9 kB
-``fcs_SS.lib``             timing view of the functional mode at SS (0.63 V, 100 C)    342 kB
+``fcs_SS.lib``             late timing view, functional mode, SS (0.63 V, 100 C)       342 kB
 ``fcs_TT.lib``             timing view at TT                                           342 kB
 ``fcs_FF.lib``             timing view at FF                                           341 kB
+``fcs_SS_early.lib`` etc.  early timing views, earliest clock-to-output (views5)       not recorded
+``fcs_resets.sdc``         the raw resets' bound, for the chip (views5)                not recorded
 ``fcs.v``                  routed netlist, without fill cells                          9.9 MB
 ``fcs_SS.spef`` and so on  parasitics at SS, TT and FF                                 132.1 MB each
 ``fcs_func.sdc``           block constraints in functional mode                        210 kB
@@ -313,12 +315,13 @@ These hold for release 1.5. The flow's own weaknesses are listed in the README.
 * In scan shift mode the raw resets are timed as tester inputs at 5,000 ps. Hold from them into the two reset
   synchronisers' first stages is not checked, since those scan flops capture their scan input while ``scan_en``
   is high. Every other hold path from them is checked.
-* The clock trunk stays on M6 and M7 only because a repair stage after the detailed route routes again the trunk
-  nets that the router took off those layers (7 trunk nets on release 1.5). A later clean build of the same flow
-  (9b05f86) left 3 trunk segments off M6/M7 and failed the rule check, so every new layout of the block must pass
-  the rule check again before you take its views.
-* The Liberty views are optimistic by the margins in `What the views were checked for`_, and their read-back fails
-  at every corner. Time the chip flat for sign-off.
+* The clock trunk of release 1.5 stays on M6 and M7 only because a repair stage after the detailed route routes
+  again the trunk nets that the router took off those layers (7 trunk nets on release 1.5). A later clean build of
+  the same flow failed the rule check, so every new layout of the block must pass the rule check again before you
+  take its views.
+* Release 1.5's own Liberty views fail their read-back as listed in its record. Views written by the present
+  generator from release 1.5's database read back within 5 ps at every corner (`What the views were checked
+  for`_); take those, with ``fcs_resets.sdc``.
 * The SRAM timing and power are estimates (typical-only views, 10% derate, assumed power).
 * A channel can pick a program while the pointer stream's queue is full, and then holds back its other commands
   until the queue has room. The interface guide states how long a read can wait behind it.
