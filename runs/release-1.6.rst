@@ -124,3 +124,66 @@ took it to 465,149 um (-1.7%); the routed wire length is 545,085 um against
 ps against release 1.5's +15.6 ps; the trial on release 1.5's own placement
 with the new route read +12.2 ps, so the route order, not the dropped
 mirroring, accounts for most of the 3.8 ps. The two were not separated further.
+
+Views
+-----
+
+``make views`` (status 0, 21:14 to 21:30) and ``make views-readback``
+(status 0, 21:33) ran in the same clone on this build, with the view
+generator of run views5. The views now include an early view per corner
+(``fcs_SS_early.lib`` and so on) and ``fcs_resets.sdc``::
+
+  [fcs] readback lef PASS: 0 problems
+  [fcs] readback gds PASS: 0 problems
+  [fcs] readback timing SS PASS: 0 problems
+  [fcs] readback timing TT PASS: 0 problems
+  [fcs] readback timing FF PASS: 0 problems
+
+======  ===========================  ===========================  ==============================
+Corner  Most optimistic, derates     Most pessimistic, derates    Most pessimistic, no derates
+======  ===========================  ===========================  ==============================
+SS      +1.5 ps, ``cfg_rdata[20]``   -1.3 ps, ``cfg_rdata[20]``   -42.3 ps, ``ftl_data[127]``
+TT      +1.4 ps, ``cfg_rdata[20]``   -1.2 ps, ``cfg_rdata[20]``   -31.3 ps, ``ftl_data[127]``
+FF      +1.3 ps, ``cfg_rdata[20]``   -1.2 ps, ``cfg_rdata[20]``   -25.0 ps, ``ftl_data[127]``
+======  ===========================  ===========================  ==============================
+
+The optimistic residual is output setup at ``cfg_rdata[20]``, 1.5 ps at SS,
+within the 5 ps tolerance but not pessimistic: the clock-to-output table is
+taken at the model's load and reads low at the SDC's 5 fF (run views5). The
+release bars (``signoff run --release``) were started after the read-back
+and stopped, since the sign-off run had already failed.
+
+Repeat runs
+-----------
+
+Each stage ran a second time on build 1's own input database, in a folder of
+its own, at the same pinned thread counts, with
+``scripts/repeat_stage.sh BUILD REPEAT STAGE``; its outputs were compared
+with build 1's byte for byte (a SPEF without its ``*DATE`` line). The repeat
+runs started as build 1 finished each stage, one at a time and only with
+memory to spare, so the heavy routes waited for the end of build 1's
+``make signoff``. The first 16 hex digits of each SHA-256:
+
+================  ==========================  ==================  ========
+Stage             Output                      SHA-256 (16)        Result
+================  ==========================  ==================  ========
+synth             ``1_synth.v``               902120b7d425731d    same
+floorplan         ``2_floorplan.odb``         63a78c7aba8b2f9d    same
+global_place      ``3_1_global.odb``          dad05d35b8eaf27e    same
+stitch            ``3_2_stitched.odb``        925ddde83f5559dc    same
+place             ``3_place.odb``             9d37ec3117cf033b    same
+cts               ``4_0_tree.odb``            4e2cbfca08321d97    same
+cts               ``4_cts.odb``               b725265f1a6758b3    same
+skew              ``4_1_skew.odb``            dc5836b91b05d4cd    same
+global_route      ``5_1_grt.odb``             020c9234fb9e08d0    same
+trunk_route       ``5_2_trunk.odb``           fb61ada91bc9da7a    same
+extract_route     ``5_2_route.spef``          ad2715a9abbe6759    same
+clock_slew        ``clock_slew_tt.txt``       cee6e89da63a3d5f    same
+================  ==========================  ==================  ========
+
+The tree stage, which differed between every two builds of release 1.5's
+flow, now repeats, as do all stages before and after it that ran twice.
+The repeat of ``detail_route`` was stopped twice by the runner's memory
+guard (its 29 GB route met build 1's sign-off and then the release bars), so
+the detailed route has not run twice yet; its output ``5_2_route.odb`` of
+build 1 is what the repeated ``extract_route`` and ``clock_slew`` read.
