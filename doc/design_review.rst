@@ -388,15 +388,17 @@ the run that judged it.
        with ``-max`` and the early one with ``-min``.
      - views5, on release 1.5's final database: ``make views-readback`` PASS at SS, TT and FF (788, 788 and 715
        problems before); largest optimism +1.4 ps (output setup, ``cfg_rdata[20]``), within the 5 ps tolerance.
-       The old view read as both late and early fails (788 problems). Release 1.6: see its record.
+       The old view read as both late and early fails (788 problems). Release-1.6 build 1: read-back PASS at
+       every corner, largest optimism +1.5 ps at SS (``cfg_rdata[20]`` output setup).
    * - H2
      - Two builds of one commit give two layouts from the tree stage on: ``optimize_mirroring`` mirrored 31,237,
        31,238 or 31,240 cells from one legalised placement, so a rebuild gives a layout that was never signed off.
      - serious
      - The mirroring pass is dropped after the tree's and the skew trim's repairs. The GDS is written without
        timestamps. ``scripts/repeat_stage.sh`` runs any stage again on a build's input and compares the outputs.
-     - Release 1.6: every stage run twice on the same input, outputs compared byte for byte (record
-       release-1.6).
+     - Release-1.6 build 1, each stage run again on its own input (record release-1.6): every output equal
+       byte for byte from synthesis through the tree, skew, global route, trunk route, extraction and clock
+       slew. The later stages' results are in the record; a stage not yet run twice stays open there.
    * - H3
      - The integration guide carried release 1.3's figures.
      - moderate
