@@ -179,11 +179,20 @@ global_route      ``5_1_grt.odb``             020c9234fb9e08d0    same
 trunk_route       ``5_2_trunk.odb``           fb61ada91bc9da7a    same
 extract_route     ``5_2_route.spef``          ad2715a9abbe6759    same
 clock_slew        ``clock_slew_tt.txt``       cee6e89da63a3d5f    same
+clock_route       ``5_2_clock.odb``           a02077c29879098f    same
+extract_clock     ``5_2_clock.spef``          88a29e429512d853    same
+eco_vt            ``5_3_vt.odb``              b294015585651436    same
+eco               ``5_4_eco.odb``             e902a9e6038653e4    same
+finish            ``6_final.odb``             38ccba23d0adf64b    same
+finish            ``6_final.def``             310157f03285d830    same
+finish            ``6_final.v``               3e8c47e04c3144ab    same
+finish            ``6_final.spef``            ace4c72e9698b4ae    same
+gds               ``6_final.gds``             e0e58e86861b59c5    same
 ================  ==========================  ==================  ========
 
 The tree stage, which differed between every two builds of release 1.5's
-flow, now repeats, as do all stages before and after it that ran twice.
-The repeat of ``detail_route`` was stopped twice by the runner's memory
-guard (its 29 GB route met build 1's sign-off and then the release bars), so
-the detailed route has not run twice yet; its output ``5_2_route.odb`` of
-build 1 is what the repeated ``extract_route`` and ``clock_slew`` read.
+flow, now repeats, and so does every later stage that ran twice, the clock
+repair's and the ECO's held routes on 12 and 8 threads among them, through
+to the GDS. The repeat of ``detail_route`` was stopped twice by the runner's
+memory guard (its 29 GB route met build 1's sign-off and then the release
+bars) and was started a third time at 22:17, alone among the heavy stages.
