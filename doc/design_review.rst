@@ -397,8 +397,8 @@ the run that judged it.
      - The mirroring pass is dropped after the tree's and the skew trim's repairs. The GDS is written without
        timestamps. ``scripts/repeat_stage.sh`` runs any stage again on a build's input and compares the outputs.
      - Release-1.6 build 1, each stage run again on its own input (record release-1.6): every output equal
-       byte for byte from synthesis through the tree, skew, global route, trunk route, clock repair, both ECOs,
-       the finish stage and the GDS. A stage not run twice is named in the record.
+       byte for byte for every stage, from synthesis through the tree, skew, global and detailed routes, clock
+       repair, both ECOs, the finish stage and the GDS. Closed.
    * - H3
      - The integration guide carried release 1.3's figures.
      - moderate

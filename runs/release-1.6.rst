@@ -177,6 +177,7 @@ cts               ``4_cts.odb``               b725265f1a6758b3    same
 skew              ``4_1_skew.odb``            dc5836b91b05d4cd    same
 global_route      ``5_1_grt.odb``             020c9234fb9e08d0    same
 trunk_route       ``5_2_trunk.odb``           fb61ada91bc9da7a    same
+detail_route      ``5_2_route.odb``           916ea225200cf23d    same
 extract_route     ``5_2_route.spef``          ad2715a9abbe6759    same
 clock_slew        ``clock_slew_tt.txt``       cee6e89da63a3d5f    same
 clock_route       ``5_2_clock.odb``           a02077c29879098f    same
@@ -195,4 +196,6 @@ flow, now repeats, and so does every later stage that ran twice, the clock
 repair's and the ECO's held routes on 12 and 8 threads among them, through
 to the GDS. The repeat of ``detail_route`` was stopped twice by the runner's
 memory guard (its 29 GB route met build 1's sign-off and then the release
-bars) and was started a third time at 22:17, alone among the heavy stages.
+bars); its third run, alone among the heavy stages, took 1,585 s and wrote
+the same bytes. Every stage of the flow has now run twice on one input with
+the same result.

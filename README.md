@@ -53,7 +53,7 @@ listed in the integration guide. Open in the flow and the bench:
 * Release 1.6's held trunk lets the router break corner spacing and end-of-line rules against it (13 markers).
 * Release 1.5's trunk layers were mended by retries; a clean build of 9b05f86 failed the rule check on them.
 * Release 1.5's builds differ from the tree stage on (`optimize_mirroring`). Release 1.6 drops the pass, and every
-  stage run twice on one input gave the same bytes, to the GDS (`runs/release-1.6.rst` names any not yet run twice).
+  stage run twice on one input gave the same bytes, to the GDS (`runs/release-1.6.rst`).
 * A flow session picks one reference register for SS and FF, sign-off one per corner (design review C13).
 * The top-level clock gates share the `clk` port net, so paths between branches get no reconvergence credit.
 * The detailed router's first iteration leaves about 18,000 violations, and an ECO re-checks the whole block.
