@@ -12,7 +12,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_RECORD ?= --record
 CHECKS := $(FCS_BUILD)/checks
 
-.PHONY: cts skew global-route image-congestion trunk-route detail-route route-rule-check extract-route tt-libs clock-slew clock-route extract-clock clock-slew-after eco-vt eco finish gds image-final final views signoff signoff-run \
+.PHONY: cts skew global-route image-congestion trunk-route detail-route route-rule-check extract-route tt-libs clock-slew clock-route extract-clock clock-slew-after eco-vt eco route-clean finish gds image-final final views signoff signoff-run \
   own-checks rule-check clock-skew slvt-share idle-power ir-offset scan-shift reset-x bumps
 
 # UPSTREAM= runs the tree on the placement at hand, without checking the stages before it
@@ -111,15 +111,28 @@ eco: eco-vt
 	  flow/trunk.tcl $(SESSION)" \
 	  "$(FCS_BUILD)/5_4_eco.odb" $(RUN_ROUTE_TCL) flow/eco.tcl
 
-# FINISH_FROM=5_3_vt.odb finishes without the second ECO, 5_2_clock.odb without either,
+# FINISH_FROM (the clean route's input) =5_3_vt.odb finishes without the second ECO, 5_2_clock.odb without either,
 # 5_2_route.odb without the clock repair as well
 FINISH_FROM ?= 5_4_eco.odb
 FINISH_AFTER := $(if $(filter 5_4_eco.odb,$(FINISH_FROM)),eco,$(if $(filter 5_3_vt.odb,$(FINISH_FROM)),eco-vt,\
   $(if $(filter 5_2_clock.odb,$(FINISH_FROM)),clock-route,detail-route)))
-finish: $(FINISH_AFTER)
-	@$(STAGE) finish "$(FCS_BUILD)/$(FINISH_FROM) flow/finish.tcl flow/route_settings.tcl $(SESSION)" \
+
+# One more detailed route after the last held one, with nothing hidden and
+# the trunk's wires written as FIXED: the router then applies corner spacing
+# and the end-of-line rules against the trunk's shapes, which it does not
+# while the trunk is held as special wiring, and moves only the other nets
+# (scripts/detail_route.py). Fails if a trunk wire changes.
+route-clean: $(FINISH_AFTER)
+	@$(STAGE) route_clean "$(FCS_BUILD)/$(FINISH_FROM) scripts/detail_route.py scripts/rule_check.py flow/trunk.tcl \
+	  flow/clock_tools.tcl flow/route_settings.tcl $(SESSION) $(PYTHON_SESSION)" \
+	  "$(FCS_BUILD)/5_5_clean.odb $(FCS_BUILD)/reports/route_clean.txt" \
+	  env FCS_THREADS=$(ROUTE_THREADS) FCS_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) FCS_CLEAN_FROM=$(FINISH_FROM) \
+	  $(OPENROAD) -python -exit -threads $(ROUTE_THREADS) scripts/detail_route.py clean
+
+finish: route-clean
+	@$(STAGE) finish "$(FCS_BUILD)/5_5_clean.odb flow/finish.tcl flow/route_settings.tcl $(SESSION)" \
 	  "$(FCS_BUILD)/6_final.odb $(FCS_BUILD)/6_final.def $(FCS_BUILD)/6_final.v" \
-	  env FCS_FINISH_FROM=$(FINISH_FROM) $(RUN_TCL) flow/finish.tcl
+	  env FCS_FINISH_FROM=5_5_clean.odb $(RUN_TCL) flow/finish.tcl
 
 gds: finish
 	@$(STAGE) gds "$(FCS_BUILD)/6_final.def scripts/stream_gds.py" "$(FCS_BUILD)/6_final.gds" \

@@ -14,11 +14,23 @@ database is written. Run in the session that routed the trunk, that route
 stopped on DRT-0218 for the nets that had been hidden, so each route has a
 session of its own.
 
+While the trunk is held, the router keeps other nets off its shapes but does
+not apply the corner-spacing and end-of-line rules against them: release
+1.6's first build had 13 such breaks between trunk via stacks and other nets
+on M3/M4, which the router counted as 0 and sign-off's routing check found.
+So after the last held route (the ECO's), one more detailed route runs with
+nothing held or hidden and the trunk's wires written as FIXED (stage
+route_clean): the router takes a net whose wiring is FIXED as a fixed net,
+keeps its shapes, checks every rule against them as against any routed
+net, and moves only the other nets to mend what it finds. The stage fails if
+a trunk wire changes.
+
 Run inside OpenROAD: openroad -python -exit -threads N scripts/detail_route.py
-trunk|signals, with FCS_BUILD, FCS_THREADS and FCS_ROUTE_ITERATIONS set. The
-trunk route reads 5_1_grt.odb and writes 5_2_trunk.odb and
+trunk|signals|clean, with FCS_BUILD, FCS_THREADS and FCS_ROUTE_ITERATIONS set.
+The trunk route reads 5_1_grt.odb and writes 5_2_trunk.odb and
 reports/route_trunk.txt; the signal route reads 5_2_trunk.odb and writes
-5_2_route.odb.
+5_2_route.odb; the clean route reads FCS_CLEAN_FROM (5_4_eco.odb by default)
+and writes 5_5_clean.odb and reports/route_clean.txt.
 """
 
 import os
@@ -157,18 +169,165 @@ def route_signals(build, reports, threads, iterations):
     session.write_db(f"{build}/5_2_route.odb")
 
 
+def wire_ops(wire):
+    """The wire's paths, points, vias and rectangles, in order, as tuples"""
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    ops = []
+    while True:
+        op = decoder.next()
+        if op == odb.dbWireDecoder.END_DECODE:
+            return ops
+        if op == odb.dbWireDecoder.PATH:
+            ops.append(("path", decoder.getLayer().getName(), decoder.getWireType()))
+        elif op == odb.dbWireDecoder.JUNCTION:
+            ops.append(("junction", decoder.getJunctionValue(), decoder.getWireType()))
+        elif op == odb.dbWireDecoder.SHORT:
+            ops.append(("short", decoder.getJunctionValue(), decoder.getLayer().getName(),
+                        decoder.getWireType()))
+        elif op == odb.dbWireDecoder.VWIRE:
+            ops.append(("vwire", decoder.getJunctionValue(), decoder.getLayer().getName(),
+                        decoder.getWireType()))
+        elif op == odb.dbWireDecoder.POINT:
+            ops.append(("point", decoder.getJunctionId(), *decoder.getPoint()))
+        elif op == odb.dbWireDecoder.POINT_EXT:
+            ops.append(("point_ext", decoder.getJunctionId(), *decoder.getPoint_ext()))
+        elif op == odb.dbWireDecoder.VIA:
+            ops.append(("via", decoder.getJunctionId(), decoder.getVia().getName()))
+        elif op == odb.dbWireDecoder.TECH_VIA:
+            ops.append(("tech_via", decoder.getJunctionId(), decoder.getTechVia().getName()))
+        elif op == odb.dbWireDecoder.RECT:
+            # The Python binding cannot return getRect's four deltas; they are
+            # the op's operand and the three that follow it
+            at = decoder.getJunctionId()
+            ops.append(("rect", *(wire.getData(at + i) for i in range(4))))
+        elif op == odb.dbWireDecoder.ITERM:
+            ops.append(("iterm", decoder.getITerm().getId()))
+        elif op == odb.dbWireDecoder.BTERM:
+            ops.append(("bterm", decoder.getBTerm().getId()))
+        else:
+            fail(f"wire of {wire.getNet().getName()}: op {op} is not re-encoded by this script")
+
+
+def shapes_of(wire):
+    return [(kind, tuple(sorted(layers)), box, tuple(boxes)) for kind, layers, box, boxes in rule_check.wire_shapes(wire)]
+
+
+def set_wire_type(block, net, wire_type):
+    """Write the net's wire again with every path of the given type
+
+    The router reads a net whose first path is FIXED as a fixed net: it keeps
+    its shapes, checks every rule against them, and never rips it up or writes
+    it back. Only the path types change; the ops are compared before and after
+    and the script fails on any other difference.
+    """
+    tech = block.getDataBase().getTech()
+    wire = net.getWire()
+    ops = wire_ops(wire)
+    shapes = shapes_of(wire)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    kind = wire_type
+    for op in ops:
+        name = op[0]
+        if name == "path":
+            encoder.newPath(tech.findLayer(op[1]), kind)
+        elif name == "junction":
+            encoder.newPath(op[1], kind)
+        elif name == "short":
+            encoder.newPathShort(op[1], tech.findLayer(op[2]), kind)
+        elif name == "vwire":
+            encoder.newPathVirtualWire(op[1], tech.findLayer(op[2]), kind)
+        elif name == "point":
+            encoder.addPoint(op[2], op[3])
+        elif name == "point_ext":
+            encoder.addPoint(op[2], op[3], op[4])
+        elif name == "via":
+            encoder.addVia(block.findVia(op[2]))
+        elif name == "tech_via":
+            encoder.addTechVia(tech.findVia(op[2]))
+        elif name == "rect":
+            encoder.addRect(*op[1:])
+        elif name == "iterm":
+            encoder.addITerm(odb.dbITerm.getITerm(block, op[1]))
+        elif name == "bterm":
+            encoder.addBTerm(odb.dbBTerm.getBTerm(block, op[1]))
+    encoder.end()
+
+    def same(op):
+        return tuple(wire_type if value in ("ROUTED", "FIXED") else value for value in op)
+
+    again = wire_ops(net.getWire())
+    if again != [same(op) for op in ops] or shapes_of(net.getWire()) != shapes:
+        fail(f"the wire of {net.getName()} changed when written again as {wire_type}")
+    return len(ops)
+
+
+def wire_lengths(block):
+    lengths = {}
+    for net in block.getNets():
+        wire = net.getWire()
+        if wire is not None:
+            lengths[net.getName()] = wire.getLength()
+    return lengths
+
+
+def route_clean(build, reports, threads, iterations, input_db):
+    session, block, trunk = open_session(input_db)
+    strays = trunk_strays(block, trunk)
+    if strays:
+        fail(f"the trunk of {input_db} has {len(strays)} shapes off M6/M7 before the clean route")
+    shapes = shape_count(trunk)
+    before = wire_lengths(block)
+    trunk_ops = {net.getName(): wire_ops(net.getWire()) for net in trunk}
+
+    # The held routes' access points leave the trunk's pins out
+    clear_access_points(block)
+
+    # Route with every net in view and the trunk's wires fixed
+    for net in trunk:
+        set_wire_type(block, net, "FIXED")
+    session.run(f"set_thread_count {threads}")
+    drc = f"{reports}/route_clean_drc.rpt"
+    session.run(f"detailed_route -output_drc {drc} -droute_end_iter {iterations} -verbose 1")
+    for net in trunk:
+        set_wire_type(block, net, "ROUTED")
+    moved = [net.getName() for net in trunk if wire_ops(net.getWire()) != trunk_ops[net.getName()]]
+
+    after = wire_lengths(block)
+    changed = sorted(name for name in set(before) | set(after) if before.get(name) != after.get(name))
+    strays = trunk_strays(block, trunk)
+    summary = [
+        f"clean route: {violations(drc)} router violations at the end",
+        f"nets whose wire length changed: {len(changed)}",
+        f"trunk: {len(trunk)} nets, {shapes} shapes before, {shape_count(trunk)} after, {len(moved)} nets "
+        f"changed, {len(strays)} shapes off M6/M7 outside the pins' via stacks",
+    ]
+    for line in summary:
+        log(line)
+    with open(os.path.join(reports, "route_clean.txt"), "w") as out:
+        out.write("\n".join(["# generated by scripts/detail_route.py clean"] + summary
+                            + [f"changed {name} {before.get(name)} -> {after.get(name)}" for name in changed]
+                            + [f"trunk net changed: {name}" for name in moved] + strays) + "\n")
+    if strays or moved:
+        fail("the clean route changed the trunk's wires")
+    session.write_db(f"{build}/5_5_clean.odb")
+
+
 def main():
     build = os.environ.get("FCS_BUILD")
     threads = os.environ.get("FCS_THREADS")
     iterations = os.environ.get("FCS_ROUTE_ITERATIONS")
     if not build or not threads or not iterations:
         fail("FCS_BUILD, FCS_THREADS and FCS_ROUTE_ITERATIONS must be set")
-    if len(sys.argv) != 2 or sys.argv[1] not in ("trunk", "signals"):
-        fail("usage: detail_route.py trunk|signals")
+    if len(sys.argv) != 2 or sys.argv[1] not in ("trunk", "signals", "clean"):
+        fail("usage: detail_route.py trunk|signals|clean")
     reports = os.path.join(build, "reports")
     os.makedirs(reports, exist_ok=True)
     if sys.argv[1] == "trunk":
         route_trunk(build, reports, threads, iterations)
+    elif sys.argv[1] == "clean":
+        route_clean(build, reports, threads, iterations, os.environ.get("FCS_CLEAN_FROM", "5_4_eco.odb"))
     else:
         route_signals(build, reports, threads, iterations)
 
