@@ -12,7 +12,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_RECORD ?= --record
 CHECKS := $(FCS_BUILD)/checks
 
-.PHONY: cts skew global-route image-congestion trunk-route detail-route route-rule-check extract-route tt-libs clock-slew clock-route extract-clock clock-slew-after eco-vt eco route-clean finish gds image-final final views signoff signoff-run \
+.PHONY: cts skew global-route image-congestion trunk-route detail-route route-rule-check extract-route tt-libs clock-slew clock-route extract-clock clock-slew-after eco-vt eco route-clean route-patch finish gds image-final final views signoff signoff-run \
   own-checks rule-check clock-skew slvt-share idle-power ir-offset scan-shift reset-x bumps
 
 # UPSTREAM= runs the tree on the placement at hand, without checking the stages before it
@@ -129,10 +129,20 @@ route-clean: $(FINISH_AFTER)
 	  env FCS_THREADS=$(ROUTE_THREADS) FCS_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) FCS_CLEAN_FROM=$(FINISH_FROM) \
 	  $(OPENROAD) -python -exit -threads $(ROUTE_THREADS) scripts/detail_route.py clean
 
-finish: route-clean
-	@$(STAGE) finish "$(FCS_BUILD)/5_5_clean.odb flow/finish.tcl flow/route_settings.tcl $(SESSION)" \
+# The last pass, with the trunk as ordinary routed nets, so that the router
+# can add its corner patches to the trunk's wires too; fails if a trunk wire
+# or via changes (scripts/detail_route.py)
+route-patch: route-clean
+	@$(STAGE) route_patch "$(FCS_BUILD)/5_5_clean.odb scripts/detail_route.py scripts/rule_check.py flow/trunk.tcl \
+	  flow/clock_tools.tcl flow/route_settings.tcl $(SESSION) $(PYTHON_SESSION)" \
+	  "$(FCS_BUILD)/5_6_patch.odb $(FCS_BUILD)/reports/route_patch.txt" \
+	  env FCS_THREADS=$(ROUTE_THREADS) FCS_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+	  $(OPENROAD) -python -exit -threads $(ROUTE_THREADS) scripts/detail_route.py patch
+
+finish: route-patch
+	@$(STAGE) finish "$(FCS_BUILD)/5_6_patch.odb flow/finish.tcl flow/route_settings.tcl $(SESSION)" \
 	  "$(FCS_BUILD)/6_final.odb $(FCS_BUILD)/6_final.def $(FCS_BUILD)/6_final.v" \
-	  env FCS_FINISH_FROM=5_5_clean.odb $(RUN_TCL) flow/finish.tcl
+	  env FCS_FINISH_FROM=5_6_patch.odb $(RUN_TCL) flow/finish.tcl
 
 gds: finish
 	@$(STAGE) gds "$(FCS_BUILD)/6_final.def scripts/stream_gds.py" "$(FCS_BUILD)/6_final.gds" \

@@ -34,7 +34,8 @@ case $stage in
     outputs="5_3_vt.odb" ;;
   eco) target=eco; held="eco-vt"; inputs="5_3_vt.odb 5_2_clock.spef"; outputs="5_4_eco.odb" ;;
   route_clean) target=route-clean; held="eco"; inputs="5_4_eco.odb"; outputs="5_5_clean.odb" ;;
-  finish) target=finish; held="route-clean"; inputs="5_5_clean.odb"; outputs="6_final.odb 6_final.def 6_final.v 6_final.spef" ;;
+  route_patch) target=route-patch; held="route-clean"; inputs="5_5_clean.odb"; outputs="5_6_patch.odb" ;;
+  finish) target=finish; held="route-patch"; inputs="5_6_patch.odb"; outputs="6_final.odb 6_final.def 6_final.v 6_final.spef" ;;
   gds) target=gds; held="finish"; inputs="6_final.def"; outputs="6_final.gds" ;;
   *) echo "[repeat] unknown stage $stage" >&2; exit 2 ;;
 esac
