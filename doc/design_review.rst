@@ -398,7 +398,9 @@ the run that judged it.
        timestamps. ``scripts/repeat_stage.sh`` runs any stage again on a build's input and compares the outputs.
      - Release-1.6 build 1, each stage run again on its own input (record release-1.6): every output equal
        byte for byte for every stage, from synthesis through the tree, skew, global and detailed routes, clock
-       repair, both ECOs, the finish stage and the GDS. Closed.
+       repair, both ECOs, the finish stage and the GDS. Release-1.6 build 2, a second clean build: every output
+       to the ECO's equal to build 1's; its new stage ``route_clean`` run again on the same input wrote the same
+       bytes, and so did the patch pass, by hand and as the stage. Closed for the flow.
    * - H3
      - The integration guide carried release 1.3's figures.
      - moderate
@@ -429,4 +431,9 @@ the run that judged it.
        final database after the clock repair and both ECOs. Release-1.6 build 1 (ac192c3): trunk route 0 off
        M6/M7, rule check PASS on ``5_2_route.odb`` and on the final database, but SIGNOFF FAIL in routing and
        drc: 13 corner-spacing and end-of-line markers between trunk via stacks and other nets on M3/M4, which
-       the router does not check against held special wiring. Open: a last route with the trunk released.
+       the router does not check against held special wiring. Build 2 (ac6296d) adds a last route with the
+       trunk's wires FIXED (stage ``route_clean``): 2 M3 corner-spacing markers left (1 drc), at trunk vias,
+       SIGNOFF FAIL. The stage ``route_patch`` (7347f63) routes once more with the trunk as ordinary nets and
+       fails if a trunk wire or via changes; on build 2's layout it added one patch to each of the two trunk
+       nets, and that layout gave SIGNOFF PASS (29 passed) with every own check passing, as a trial. Open: one
+       unbroken build of a commit with ``route_patch`` (release 1.6).

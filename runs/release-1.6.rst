@@ -199,3 +199,150 @@ memory guard (its 29 GB route met build 1's sign-off and then the release
 bars); its third run, alone among the heavy stages, took 1,585 s and wrote
 the same bytes. Every stage of the flow has now run twice on one input with
 the same result.
+
+Build 2: commit ac6296d (SIGNOFF FAIL)
+--------------------------------------
+
+Commit ac6296d adds the stage ``route_clean`` after the ECO: one more
+detailed route with nothing held or hidden and the trunk's 36 nets written
+with FIXED wiring, which the router keeps as it is, checks against, and
+does not rip up (``scripts/detail_route.py``). The trunk's wires are
+re-encoded op by op, compared op by op and shape by shape, written back as
+ROUTED after the route, and the stage fails if any trunk wire changed.
+Before the build, the re-encoding was tried on a small routed block (the
+ASAP7 example design of the installed flow scripts, routed for this): five
+nets written FIXED came back unchanged after the router, and a net left free
+and stripped was reported changed (``tests/fixed_wire_probe.py``, ``good``
+and ``bad``, both as expected).
+
+A fresh clone of ac6296d, ``build`` a link to an empty cache folder, ``make
+signoff`` started at 23:02:35 and was left alone. It ended with status 2 at
+02:09:37; the GDS was written at 01:45:03, 2 hours 42 minutes after the
+start. The machine was otherwise idle, apart from the two probe runs above
+(4 threads, a few minutes, during synthesis).
+
+==================  =========  ================================================
+Stage               Time       Notes
+==================  =========  ================================================
+synth               247 s
+floorplan           10 s
+global_place        582 s
+stitch              7 s
+place               108 s
+cts                 1,965 s
+skew                619 s
+global_route        1,797 s
+trunk_route         159 s      0 violations, 1,264 shapes, 0 off M6/M7
+detail_route        1,255 s    0 violations at the end
+route_rule_check    70 s       PASS: 0 trunk segments off M6/M7
+extract_route       26 s
+clock_slew          32 s
+clock_route         716 s
+extract_clock       26 s
+clock_slew_after    34 s
+eco_vt              92 s       1 driver to SLVT for slew; setup +11.8 ps
+eco                 1,077 s
+route_clean         769 s      4 violations at iteration 0, 0 at the end;
+                               8 nets changed, the trunk unchanged; 28.4 GB
+finish              134 s
+gds                 13 s
+==================  =========  ================================================
+
+Every output from synthesis to the ECO's ``5_4_eco.odb`` has the same
+SHA-256 as build 1's (the table under Repeat runs; the SPEFs without their
+``*DATE`` line): two clean builds of the flow, on two commits that differ
+only in the stage after the ECO, wrote the same bytes to that point.
+
+Sign-off, from ``make signoff``::
+
+  FAIL  drc          3 of 4 items passed, 1262 s
+        fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (161.49, 102.67) in fcs
+  FAIL  routing      5 of 6 items passed, 1314 s
+        fail rules/Corner_Spacing/M3: 2 in .../routing/violations.txt:
+        clknet_4_9_0_u_clock_ctrl.g_gate[22].u_gate.gated_clk and delaynet_144_clk at 104.715 143.083 um,
+        delaynet_123_clk and net10619 at 161.487 102.667 um
+  SIGNOFF FAIL fcs (not signed off): 26 passed; failed: routing, drc; not applicable: frozen, antenna,
+  rebuilt, levels, faults, record
+
+Every other group passed: lock, size, structure, placement, design,
+crossings, equiv, grid, lvs, parasitics, electrical, corners, slack, bench,
+macros, power, coverage, ir, gatesim, rtl, exceptions, clocks, constrained,
+sdc, mutants and goals. Its figures: setup +11.9 ps at SS, hold +8.7 ps at
+FF, +11.1 ps at SS and +14.6 ps at TT, TT clock-pin slew 49.1 ps, skew 53.1
+ps, IR drop 1.755% (12.3 mV), 58.04 mW, wire length 544,248 um, 79,251
+placed cells. Every own check passed: rule check 0 trunk segments off M6/M7,
+0 unpadded pin-dense instances, 0 shapes on reserved tracks; clock skew 54.2
+ps (SS) and 39.5 ps (FF); SLVT 0.97% (766 of 79,251); idle power 10.41%;
+shifted-offset IR 1.56%; scan shift 16 of 16 chains; reset X check;
+floorplan check. ``runs/signoff.csv`` keeps release 1.5's figures, since
+this run did not pass.
+
+The clean route took the routing markers from build 1's 13 to 2 and the drc
+markers from 3 to 1; the nets it moved include ``_018113_`` and
+``_019293_``, two of build 1's marker nets (``runs/release-1.6_route_clean.txt``).
+The 2 left are M3 corner-spacing breaks where a trunk via's M3 pad meets
+another net's M3 wire. The clean route did not count them.
+
+Cause of the 2, and the patch pass
+----------------------------------
+
+The clean route's output was routed once more by hand, with the trunk as
+ordinary ROUTED nets (no hold, no FIXED wiring). The router's first
+iteration ended with 0 violations, and it changed two nets only, the two
+trunk nets of the markers, ``delaynet_123_clk`` and ``delaynet_144_clk``:
+their wires and vias are the same shape for shape, and each gained one
+patch, an 18 x 1 nm M3 rectangle (``rect -9 -18 9 -17`` from its point),
+which fills the corner. The router mends such corners with a patch on the
+net's own wire, and it writes nothing back to a net whose wiring is FIXED,
+so the FIXED pass cannot mend a corner of the trunk's own shapes, and the
+held route (trunk as special wiring of another net) could not either. The
+trunk's shape count and its shapes off M6/M7 (0) did not change.
+
+The flow therefore gains a last stage, ``route_patch``: the same route with
+the trunk ordinary, which fails if a trunk wire or via changes or a trunk
+net loses a patch, or if the trunk has shapes off M6/M7 (commit after
+ac6296d, see below).
+
+Trial of the patch pass on build 2 (SIGNOFF PASS, not a release)
+-----------------------------------------------------------------
+
+Build 2's folder was copied, and in a clone with the ``route_patch`` stage
+(the change committed as 7347f63) ``make gds -o route-clean`` ran the new
+stage on build 2's ``5_5_clean.odb``, then the finish stage and the GDS
+(route_patch 472 s: 0 violations at the end; 2 nets changed, the two trunk
+nets, one patch each; 0 trunk wires or vias changed; 0 shapes off M6/M7;
+``runs/release-1.6_route_patch.txt``). Its ``5_6_patch.odb`` has the same
+SHA-256 (8fd6957424e2b498) as the hand run above, on the same input.
+Then ``signoff run signoff/fcs.toml --out build/signoff/trial -j 8`` (no
+``--record``) and the own checks but the floorplan check, which the copied
+folder would have rebuilt from synthesis::
+
+  PASS  routing      6 of 6 items passed, 1075 s
+  PASS  drc          3 of 3 items passed, 1095 s
+  SIGNOFF PASS fcs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every group passed, record included. Figures: setup +11.9 ps at SS (+489 ps
+in shift), hold +8.7 ps at FF, +11.1 ps at SS, +14.6 ps at TT, TT clock-pin
+slew 49.1 ps, skew 53.1 ps, IR drop 1.755% (12.3 mV), 58.04 mW, 0 router
+violations, 0 drc markers, 544,248 um of wire, 79,251 placed cells. Own
+checks: rule check PASS (0 trunk segments off M6/M7, 0 unpadded pin-dense
+instances, 0 shapes on reserved tracks), clock skew 54.2 ps (SS) and 39.5 ps
+(FF), SLVT 0.97%, idle power 10.41%, shifted-offset IR 1.56%, scan shift 16
+of 16 chains, reset X check, all PASS. The layout picture
+drawn from this trial's GDS is byte for byte build 1's
+``runs/release-1.6_layout.png``, at its 1,200 pixel width.
+
+This is not release 1.6: the layout was not made by one unbroken ``make
+signoff`` of one commit, the views were not built on it, and ``--release``
+was not run. The next build of the commit that carries ``route_patch``,
+from a clean checkout, is the release candidate. Its stages up to the ECO
+are expected to write build 1's and build 2's bytes again, and its clean
+route build 2's (see Repeat runs).
+
+Repeat runs of the new stages
+-----------------------------
+
+``scripts/repeat_stage.sh`` on build 2's folder: ``route_clean`` ran again in
+826 s on build 2's ``5_4_eco.odb`` and wrote the same ``5_5_clean.odb``
+(32b8bf6459f7ed48). The patch pass on that database, by hand and as the
+stage, wrote the same ``5_6_patch.odb`` (above).

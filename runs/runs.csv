@@ -53,3 +53,5 @@ release-1.4 reference-register trial,"build 2 layout with the SPEF read before t
 release-1.4 build 3,"one unbroken make signoff from an empty build folder on 97bf103 (flow of 2959268); beside the reference-register trial and release 1.5 build 1",signoff,+11.0,0.0,+6.2 (FF),0,0,,79329,"to GDS 9,475 s (2 h 38 min) on a shared machine; cts 2,289, global route 1,682, detailed route 1,520, clock_route 774, eco 1,255 s; 2 hold buffers; SIGNOFF PASS (28 passed), every own check PASS; verdict in runs/release-1.4.rst"
 release-1.5 build 1,"one unbroken make signoff from an empty build folder on d347633 (SPEF read before the SDC in the timing ECOs); beside release 1.4 build 3 and its release sign-off",signoff,+15.6,0.0,+9.7 (FF),0,0,,79330,"to GDS 10,538 s (2 h 56 min) on a shared machine; cts 2,546, global route 1,757, detailed route 1,716, clock_route 1,216, eco 1,205 s; 3 hold buffers; flow FF hold 10.1 ps against sign-off 9.7 ps; SIGNOFF PASS (28 passed), every own check PASS; verdict in runs/release-1.5.rst"
 release-1.6 build 1,"one unbroken make signoff from an empty build folder on ac192c3 (trunk routed first and held, no mirroring); beside the repeat runs","signoff (FAIL: routing, drc)",+11.8,0.0,+8.5 (FF),0,"0 router; 13 sign-off routing markers, 3 drc",,79251,"stages to GDS 9,626 s, GDS 2 h 41 min after the start, on a shared machine; cts 2,225, global route 1,505, trunk route 184, detailed route 1,482, clock_route 779, eco 1,151 s; 1 hold buffer; SIGNOFF FAIL (26 passed; routing, drc), every own check PASS; verdict in runs/release-1.6.rst"
+release-1.6 build 2,"one unbroken make signoff from an empty build folder on ac6296d (clean route with the trunk FIXED after the ECO); machine otherwise idle","signoff (FAIL: routing, drc)",+11.9,0.0,+8.7 (FF),0,"0 router; 2 sign-off routing markers, 1 drc",,79251,"GDS 2 h 42 min after the start; cts 1,965, global route 1,797, trunk route 159, detailed route 1,255, clock_route 716, eco 1,077, route_clean 769 s; outputs to 5_4_eco.odb equal to build 1 byte for byte; SIGNOFF FAIL (26 passed; routing, drc), every own check PASS; verdict in runs/release-1.6.rst"
+release-1.6 patch trial,"build 2's folder copied; make gds -o route-clean with the route_patch stage of 7347f63, then signoff run without --record and the own checks but the floorplan check",signoff,+11.9,0.0,+8.7 (FF),0,0,,79251,"route_patch 472 s: one patch on each of 2 trunk nets, 0 trunk wires or vias changed; SIGNOFF PASS (29 passed), own checks PASS; not one unbroken build; verdict in runs/release-1.6.rst"

@@ -14,11 +14,13 @@ The RTL is frozen at 55b1483. Release 1.5, commit d347633, is the last release t
 own check passed (record `runs/release-1.5.rst`). That stands for its own build only, because a later clean build
 of the same flow failed the rule check.
 
-Release 1.6's build, commit ac192c3, is not signed off: `SIGNOFF FAIL fcs (not signed off): 26 passed; failed:
-routing, drc` (record `runs/release-1.6.rst`). It routes the trunk alone on M6/M7 first (0 segments off M6/M7 on
-the detailed route's own output), but while the trunk was held as special wiring the router left 13 corner-spacing
-and end-of-line breaks against it that sign-off's routing and drc checks found. Every other group and every own
-check passed (setup +11.8 ps, hold +8.5 ps at FF). The figures below are those of run release-1.5 unless a row
+Release 1.6 is not signed off yet. Build 1 (ac192c3) routed the trunk alone on M6/M7 first (0 segments off M6/M7
+on the detailed route's own output) but failed sign-off's routing and drc groups on 13 corner-spacing and
+end-of-line breaks against the held trunk. Build 2 (ac6296d) adds a last route with the trunk's wires FIXED and
+failed on 2 M3 corner breaks at trunk vias, which the router mends only with a patch on the trunk's own wire. The
+stage `route_patch` (7347f63) adds those patches; run on build 2's layout it gave `SIGNOFF PASS fcs: 29 passed`
+with every own check passing, but that trial is not one unbroken build (record `runs/release-1.6.rst`). Two clean
+builds wrote the same bytes from synthesis to the ECO. The figures below are those of run release-1.5 unless a row
 names another run.
 
 | Target | Specification | Measured | Run |
@@ -50,10 +52,10 @@ release 1.5's database), the trunk on M6/M7 at the detailed route's own output (
 mutant 32 changes nothing at the channel's ports. What the chip team must allow for is
 listed in the integration guide. Open in the flow and the bench:
 
-* Release 1.6's held trunk lets the router break corner spacing and end-of-line rules against it (13 markers).
+* Release 1.6 needs one unbroken `make signoff` of a commit with `route_patch`, its views and the release bars.
+* The held trunk hides corner and end-of-line breaks from the router; two last route passes mend them afterwards.
 * Release 1.5's trunk layers were mended by retries; a clean build of 9b05f86 failed the rule check on them.
-* Release 1.5's builds differ from the tree stage on (`optimize_mirroring`). Release 1.6 drops the pass, and every
-  stage run twice on one input gave the same bytes, to the GDS (`runs/release-1.6.rst`).
+* Release 1.5's builds differ from the tree stage on (`optimize_mirroring`); release 1.6's flow repeats.
 * A flow session picks one reference register for SS and FF, sign-off one per corner (design review C13).
 * The top-level clock gates share the `clk` port net, so paths between branches get no reconvergence credit.
 * The detailed router's first iteration leaves about 18,000 violations, and an ECO re-checks the whole block.
