@@ -345,4 +345,36 @@ Repeat runs of the new stages
 ``scripts/repeat_stage.sh`` on build 2's folder: ``route_clean`` ran again in
 826 s on build 2's ``5_4_eco.odb`` and wrote the same ``5_5_clean.odb``
 (32b8bf6459f7ed48). The patch pass on that database, by hand and as the
-stage, wrote the same ``5_6_patch.odb`` (above).
+stage, wrote the same ``5_6_patch.odb`` (above), and the stage run again on
+the trial's folder wrote it once more (432 s). The finish stage and the GDS
+run again on the trial's inputs wrote the same bytes:
+
+================  ==========================  ==================  ========
+Stage             Output                      SHA-256 (16)        Result
+================  ==========================  ==================  ========
+route_clean       ``5_5_clean.odb``           32b8bf6459f7ed48    same
+route_patch       ``5_6_patch.odb``           8fd6957424e2b498    same
+finish            ``6_final.odb``             b47ef99161a7ba6a    same
+finish            ``6_final.def``             e426a46c92ecac6f    same
+finish            ``6_final.v``               3e8c47e04c3144ab    same
+finish            ``6_final.spef``            289030954317046d    same
+gds               ``6_final.gds``             941bcdc3ccd68676    same
+================  ==========================  ==================  ========
+
+Views of the trial layout
+-------------------------
+
+``make views-only`` and ``make views-readback`` in the trial's clone, on
+its final database (status 0 both): the views' rule check PASS, and::
+
+  [fcs] readback lef PASS: 0 problems
+  [fcs] readback gds PASS: 0 problems
+  [fcs] readback timing SS PASS: 0 problems
+  [fcs] readback timing TT PASS: 0 problems
+  [fcs] readback timing FF PASS: 0 problems
+
+The extremes are build 1's to 0.1 ps: most optimistic with the derates +1.5
+ps at SS, +1.4 ps at TT, +1.3 ps at FF, all output setup at
+``cfg_rdata[20]``; most pessimistic with the derates -1.3, -1.2 and -1.2 ps
+(output hold, ``cfg_rdata[20]``); without derates -42.3, -31.3 and -25.0 ps
+at ``ftl_data[127]``.
