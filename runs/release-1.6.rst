@@ -221,6 +221,12 @@ signoff`` started at 23:02:35 and was left alone. It ended with status 2 at
 start. The machine was otherwise idle, apart from the two probe runs above
 (4 threads, a few minutes, during synthesis).
 
+After the patch pass was added, the probe was extended with the patch
+stage's own reading (wires and vias shape for shape, patches not fewer) and
+run again on the same small block with 2 threads: ``good`` reported no
+change in either reading and ``bad`` reported the stripped net in both, as
+expected (exit 0 both).
+
 ==================  =========  ================================================
 Stage               Time       Notes
 ==================  =========  ================================================

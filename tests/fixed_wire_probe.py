@@ -7,8 +7,8 @@ Run inside OpenROAD:
 Takes the five longest routed nets as a stand-in trunk, writes their wires as
 FIXED with scripts/detail_route.py's set_wire_type (which fails on any op or
 shape difference), runs the detailed router for five iterations, writes them
-back as ROUTED and compares them with the first wires, as the route_clean
-stage does. 'good' fixes all five and must report them unchanged; 'bad'
+back as ROUTED and compares them with the first wires, op by op as the
+route_clean stage does and shape by shape with patches as route_patch does. 'good' fixes all five and must report them unchanged; 'bad'
 leaves the fifth ROUTED and strips its wire, so that the router routes it
 anew, and the comparison must report it changed. Exit 0 when the comparison
 gave the expected answer, 1 when it did not.
@@ -38,6 +38,8 @@ block = design.getBlock()
 nets = sorted((net for net in block.getNets() if net.getWire() is not None and not net.isSpecial()),
               key=lambda net: (-net.getWire().length(), net.getName()))[:5]
 first = {net.getName(): wire_ops(net.getWire()) for net in nets}
+first_shapes = {net.getName(): sorted(shapes_of(net.getWire())) for net in nets}
+first_patches = {net.getName(): patch_count(net.getWire()) for net in nets}
 fixed = nets if mode == "good" else nets[:4]
 for net in fixed:
     set_wire_type(block, net, "FIXED")
@@ -48,7 +50,13 @@ design.evalTclString("detailed_route -output_drc fixed_wire_probe_drc.rpt -drout
 for net in fixed:
     set_wire_type(block, net, "ROUTED")
 moved = [net.getName() for net in nets if net.getWire() is None or wire_ops(net.getWire()) != first[net.getName()]]
-print(f"[probe] {mode}: {len(nets)} nets, {len(fixed)} fixed, changed: {moved or 'none'}")
+# The patch stage's reading: wires and vias shape for shape, patches not fewer
+reshaped = [net.getName() for net in nets if net.getWire() is None
+            or sorted(shapes_of(net.getWire())) != first_shapes[net.getName()]
+            or patch_count(net.getWire()) < first_patches[net.getName()]]
+print(f"[probe] {mode}: {len(nets)} nets, {len(fixed)} fixed, changed (clean stage's reading): {moved or 'none'}, "
+      f"(patch stage's reading): {reshaped or 'none'}")
 expected = [] if mode == "good" else [nets[4].getName()]
-print(f"[probe] {'PASS' if moved == expected else 'FAIL'}: the comparison {'found' if moved else 'found no'} change")
-sys.exit(0 if moved == expected else 1)
+ok = moved == expected and reshaped == expected
+print(f"[probe] {'PASS' if ok else 'FAIL'}: the comparisons {'found' if moved else 'found no'} change")
+sys.exit(0 if ok else 1)
