@@ -435,5 +435,5 @@ the run that judged it.
        trunk's wires FIXED (stage ``route_clean``): 2 M3 corner-spacing markers left (1 drc), at trunk vias,
        SIGNOFF FAIL. The stage ``route_patch`` (7347f63) routes once more with the trunk as ordinary nets and
        fails if a trunk wire or via changes; on build 2's layout it added one patch to each of the two trunk
-       nets, and that layout gave SIGNOFF PASS (29 passed) with every own check passing, as a trial. Open: one
+       nets, and that layout gave SIGNOFF PASS (29 passed) with every own check that ran passing (all but the floorplan check), as a trial. Open: one
        unbroken build of a commit with ``route_patch`` (release 1.6).

@@ -35,7 +35,7 @@ the routing and drc groups only; every other group and every own check passed in
 
 Commit 7347f63 adds the stage ``route_patch``, the same route with the trunk as ordinary nets, which may add
 patches to the trunk but fails if its wires or vias change. Run on build 2's layout, it added one patch to each of
-the two trunk nets and the layout gave ``SIGNOFF PASS fcs: 29 passed`` with every own check passing (a trial, not
+the two trunk nets and the layout gave ``SIGNOFF PASS fcs: 29 passed`` with every own check that ran passing (all but the floorplan check; a trial, not
 one unbroken build). The tree and skew stages no longer mirror cells, and the view generator writes early and late
 views with the derates in. Release 1.5 stays the last signed-off release.
 

@@ -19,7 +19,7 @@ on the detailed route's own output) but failed sign-off's routing and drc groups
 end-of-line breaks against the held trunk. Build 2 (ac6296d) adds a last route with the trunk's wires FIXED and
 failed on 2 M3 corner breaks at trunk vias, which the router mends only with a patch on the trunk's own wire. The
 stage `route_patch` (7347f63) adds those patches; run on build 2's layout it gave `SIGNOFF PASS fcs: 29 passed`
-with every own check passing, but that trial is not one unbroken build (record `runs/release-1.6.rst`). Two clean
+with every own check that ran passing (all but the floorplan check), but that trial is not one unbroken build (record `runs/release-1.6.rst`). Two clean
 builds wrote the same bytes from synthesis to the ECO. The figures below are those of run release-1.5 unless a row
 names another run.
 
