@@ -173,8 +173,8 @@ module fcs (
   logic         force_valid;
   logic [6:0]   force_die;
   logic         force_stale;
-  logic         aged_valid;
-  logic [6:0]   aged_die;
+  logic         force_blocked;
+  logic [127:0] aged_marks;
   logic         sweep_busy;
 
   logic [1:0]   payload_busy;
@@ -287,10 +287,6 @@ module fcs (
 
   // channels
   for (genvar c = 0; c < 16; c++) begin : g_channel
-    logic [7:0] aged_mark;
-
-    assign aged_mark = (aged_valid && aged_die[6:3] == 4'(c)) ? 8'b1 << aged_die[2:0] : 8'b0;
-
     fcs_channel #(
       .RQ_DEPTH (RQ_DEPTH)
     ) u_channel (
@@ -310,7 +306,7 @@ module fcs (
       .event_error     (channel_error[c]),
       .credit_return   (credit_return[c]),
       .program_request (program_request[8*c +: 8]),
-      .program_aged    (aged_mark),
+      .program_aged    (aged_marks[8*c +: 8]),
       .fill_count      (fill_count[40*c +: 40]),
       .stream_room     (!stream_full),
       .next_valid      (next_valid[c]),
@@ -356,6 +352,7 @@ module fcs (
     .force_valid     (force_valid),
     .force_die       (force_die),
     .force_stale     (force_stale),
+    .force_blocked   (force_blocked),
     .free_valid      (free_valid),
     .free_die        (free_die),
     .free_count      (free_count),
@@ -410,10 +407,9 @@ module fcs (
     .force_valid     (force_valid),
     .force_die       (force_die),
     .force_stale     (force_stale),
-    .force_taken     (gate_open[GATE_COALESCE]),
-    .aged_valid      (aged_valid),
-    .aged_die        (aged_die),
-    .aged_taken      (channel_open[aged_die[6:3]]),
+    .force_taken     (gate_open[GATE_COALESCE] && !force_blocked),
+    .aged_marks      (aged_marks),
+    .aged_taken      (channel_open),
     .busy            (sweep_busy)
   );
 
@@ -569,7 +565,7 @@ module fcs (
   always_comb begin
     for (int c = 0; c < 16; c++) begin
       gate_request[c] = read_wake[c] || channel_busy[c] || status_wake[c]
-                        || |program_request[8*c +: 8] || (aged_valid && aged_die[6:3] == 4'(c));
+                        || |program_request[8*c +: 8] || |aged_marks[8*c +: 8];
     end
     gate_request[GATE_INTAKE] = write_wake;
     gate_request[GATE_COALESCE] = write_wake || coalesce_busy || force_valid || free_valid;

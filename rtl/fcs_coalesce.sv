@@ -37,6 +37,7 @@ module fcs_coalesce (
   input  logic         force_valid,
   input  logic [6:0]   force_die,
   input  logic         force_stale,
+  output logic         force_blocked,
 
   input  logic         free_valid,
   input  logic [6:0]   free_die,
@@ -84,12 +85,13 @@ module fcs_coalesce (
   assign first_write_die = apply_die;
 
   // check a sweep force against the live unit
-  // A write being applied to the same die drops the force, and the next
-  // sweep visit finds the unit again.
+  // A write being applied to the same die holds the force back for a cycle,
+  // and the sweep offers it again; it then closes the unit with that write.
   logic [4:0] force_count;
   logic       force_apply;
 
   assign force_count = count[force_die];
+  assign force_blocked = force_valid && apply_valid && apply_die == force_die;
   assign force_apply = force_valid && !force_stale && !closed[force_die] && force_count != 5'd0
                        && !(apply_valid && apply_die == force_die);
 

@@ -37,26 +37,34 @@ module fcs_regs (
   localparam logic [31:0] BLOCK_ID = 32'h4643_5301;
 
   // synchronise the request level from the register port
+  // The synchroniser has no reset: it follows the port's request through a
+  // core reset, so that the acknowledge below can tell a cut access.
   logic request;
 
   fcs_sync u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (cfg_request),
     .q     (request)
   );
 
   // perform one access per request, acknowledged by a level
   // The address, data and direction come from registers in the cfg_clk
-  // domain that are held stable while the request is high.
+  // domain that are held stable while the request is high. A core reset
+  // performs no access and keeps an acknowledge, and the read data with it,
+  // until the port drops its request, so an access acknowledged before the
+  // reset completes with its data and one not yet performed waits for the
+  // reset to end.
   logic access;
 
-  assign access = request && !cfg_ack;
+  assign access = rst_n && request && !cfg_ack;
   assign wake = request != cfg_ack;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      cfg_ack <= 1'b0;
+      if (!request) begin
+        cfg_ack <= 1'b0;
+      end
     end else begin
       cfg_ack <= request;
     end
@@ -155,10 +163,10 @@ module fcs_regs (
     endcase
   end
 
+  // The read data has no reset: it changes only at an access, so it stays as
+  // read while the acknowledge is high, through a core reset too.
   always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
-      cfg_rdata <= '0;
-    end else if (access && !cfg_we) begin
+    if (access && !cfg_we) begin
       cfg_rdata <= read_value;
     end
   end

@@ -28,9 +28,8 @@ module fcs_sweep (
   output logic         force_stale,
   input  logic         force_taken,
 
-  output logic         aged_valid,
-  output logic [6:0]   aged_die,
-  input  logic         aged_taken,
+  output logic [127:0] aged_marks,
+  input  logic [15:0]  aged_taken,
 
   output logic         busy
 );
@@ -138,42 +137,74 @@ module fcs_sweep (
   assign force_hit = check_valid && check_deadline && past_deadline < 16'h8000;
   assign age_hit = check_valid && check_age && unit_age >= program_age;
 
-  // hold each request until its unit takes it, dropping a hit that finds it busy
+  // keep every hit until its unit takes it
+  // The walk moves on one die a cycle and never waits for a unit, so each hit
+  // sets its die's bit and stays until taken. A first write to the die drops
+  // its force: the unit read from the row is then no longer the live one.
+  logic [127:0] force_pending;
+  logic [127:0] force_lowest;
+  logic         force_load;
+  logic [6:0]   force_next;
+
+  always_comb begin
+    logic below;
+    below = 1'b0;
+    force_next = '0;
+    for (int d = 0; d < 128; d++) begin
+      force_lowest[d] = force_pending[d] && !below;
+      below = below || force_pending[d];
+      if (force_lowest[d]) begin
+        force_next = 7'(d);
+      end
+    end
+  end
+
+  assign force_load = |force_pending && (!force_valid || force_taken);
+
+  always_ff @(posedge clk) begin
+    for (int d = 0; d < 128; d++) begin
+      if (!rst_n) begin
+        force_pending[d] <= 1'b0;
+        aged_marks[d] <= 1'b0;
+      end else begin
+        if (force_hit && check_die == 7'(d) && !check_stale && !(first_write && first_write_die == 7'(d))) begin
+          force_pending[d] <= 1'b1;
+        end else if ((force_load && force_lowest[d]) || (first_write && first_write_die == 7'(d))) begin
+          force_pending[d] <= 1'b0;
+        end
+        if (age_hit && check_die == 7'(d)) begin
+          aged_marks[d] <= 1'b1;
+        end else if (aged_taken[d / 8]) begin
+          aged_marks[d] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // offer the lowest pending force to the coalescing unit from a register
+  // A force that is not taken, because its unit's gate is shut or a write to
+  // the same die is being applied, stays offered and is tried again.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       force_valid <= 1'b0;
-      aged_valid <= 1'b0;
     end else begin
-      if (force_hit && !force_valid) begin
+      if (force_load) begin
         force_valid <= 1'b1;
       end else if (force_taken) begin
         force_valid <= 1'b0;
       end
-      if (age_hit && !aged_valid) begin
-        aged_valid <= 1'b1;
-      end else if (aged_taken) begin
-        aged_valid <= 1'b0;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (force_hit && !force_valid) begin
-      force_die <= check_die;
-    end
-    if (age_hit && !aged_valid) begin
-      aged_die <= check_die;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (force_hit && !force_valid) begin
-      force_stale <= check_stale || (first_write && first_write_die == check_die);
+    if (force_load) begin
+      force_die <= force_next;
+      force_stale <= first_write && first_write_die == force_next;
     end else if (first_write && first_write_die == force_die) begin
       force_stale <= 1'b1;
     end
   end
 
-  assign busy = walking || read_valid || row_valid || check_valid || force_valid || aged_valid;
+  assign busy = walking || read_valid || row_valid || check_valid || force_valid || |force_pending || |aged_marks;
 
 endmodule
