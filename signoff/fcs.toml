@@ -44,7 +44,7 @@ reason = "each raw reset enters only the two-stage reset synchroniser of its own
 scheme = "synchroniser"
 from = ["u_cfg_port.request", "u_regs.cfg_ack"]
 gated_by = ["u_core_reset.released", "u_core_reset.reset_cycles", "u_port_reset.released", "u_port_reset.reset_cycles"]
-reason = "the four-phase request and acknowledge of the register port, each through a two-stage synchroniser cleared by its own domain's synchronised reset"
+reason = "the four-phase request and acknowledge of the register port, each through a two-stage synchroniser; the acknowledge's is cleared by the port's synchronised reset, and the request's has no reset, so that it follows the port through a core reset"
 
 [[crossing]]
 scheme = "qualified"
@@ -54,7 +54,7 @@ reason = "held stable in cfg_clk registers from before the request rises until t
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.cfg_rdata"]
-reason = "held stable in the core while the acknowledge is high; captured on cfg_clk only after the acknowledge synchroniser"
+reason = "changes only at a register access, which the core performs only while its acknowledge is low and its reset is released, so it is stable while the acknowledge is high, through a core reset too; captured on cfg_clk only after the acknowledge synchroniser"
 
 # Structure
 [[allow]]
