@@ -76,7 +76,9 @@ A write names its die and carries one buffer pointer. The pointer is written to 
 die-state row in one access: page address, timestamp and deadline. At 16 pointers the die requests a program. The
 sweep reads one die-state row a cycle whenever the table's port is free, so it visits each die once in every
 microsecond (128 of about 850 cycles). It forces a padded program once the deadline has passed, and marks a
-waiting program aged once the unit's age reaches ``PROGRAM_AGE``. When the program issues, the pointer stream reads
+waiting program aged once the unit's age reaches ``PROGRAM_AGE``. The walk never waits for a unit. Each hit sets
+its die's bit in a pending vector: forces go to the coalescing unit one a cycle, lowest die first, and a force that
+meets a write to its die is offered again in the next cycle; aged marks go to each channel as an 8-bit mask. When the program issues, the pointer stream reads
 the die's 16 rows, one 64-bit beat a cycle, and the die's slots are free once the last beat has left.
 
 Die-state row
@@ -127,7 +129,9 @@ Uncertainty is 35 ps for setup and 8 ps for hold in both modes, with 5% OCV on c
 met at SS (0.63 V, 100 C) and hold also at FF. Every crossing between ``clk`` and ``cfg_clk`` is bounded by
 ``set_max_delay -ignore_clock_latency`` of at most one core period, with ``set_false_path -hold``. The
 ``cfg_clk`` domain holds only the request/acknowledge handshake: request and acknowledge pass two-stage
-synchronisers, and address, data and read data are held stable in registers while they cross.
+synchronisers, and address, data and read data are held stable in registers while they cross. The core's
+request synchroniser has no reset, so a core reset keeps an acknowledge that the core has given, and the read data
+with it, until the request drops.
 
 In ``shift`` mode, ``scan_mode`` and ``scan_en`` are held at 1 by case analysis; ``func`` holds both at 0.
 
