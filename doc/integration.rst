@@ -245,8 +245,8 @@ synchroniser in its own domain. The core's internal reset ends two or three ``cl
 
 1. Assert ``rst_n`` together with the channel sequencers' reset, since the block and the sequencers must start
    from an empty command state together.
-2. Release ``rst_n``. ``ftl_ready`` rises within 6 ``clk`` cycles. Credits and status events are ignored until
-   then, so the sequencers must not send any before it.
+2. Release ``rst_n``. ``ftl_ready`` rises within 6 ``clk`` cycles. Status events and credit pulses are ignored
+   while ``rst_n`` is low. After ``rst_n`` rises, the sequencers must send none until ``ftl_ready`` is high.
 3. ``cfg_rst_n`` may be released before or after ``rst_n``. Register requests stay unacknowledged while the core
    reset lasts, and a request raised in the first ``cfg_clk`` cycle after the resets end is acknowledged normally.
 

@@ -331,9 +331,9 @@ Resets
 Core reset alone (``rst_n``)
   Clears the read queues, the write-hold queue, fill counts, die states, credits (back to 4), the pointer stream
   and every register of the ``clk`` domain, configuration registers included. ``ftl_ready``, ``iss_valid``,
-  ``ptr_valid`` and ``ftl_throttle`` are low, status events and credit pulses are ignored, and register requests
-  stay unacknowledged until the reset ends. The descriptor store and die-state memories are not cleared; fill
-  counts make their contents unused. ``rst_n`` also resets the channel sequencers: they discard a burst that the
+  ``ptr_valid`` and ``ftl_throttle`` are low, status events and credit pulses are ignored while ``rst_n`` is low,
+  and register requests stay unacknowledged until the reset ends. The descriptor store and die-state memories
+  are not cleared; fill counts make their contents unused. ``rst_n`` also resets the channel sequencers: they discard a burst that the
   reset cut, hold no command afterwards, and send credits and events only for commands issued after the reset.
 
 Register port reset alone (``cfg_rst_n``)
@@ -343,9 +343,9 @@ Register port reset alone (``cfg_rst_n``)
 
 First access after a reset
   ``ftl_ready`` rises no later than 6 ``clk`` cycles after ``rst_n`` rises, and a descriptor offered in the first
-  cycle in which ``ftl_ready`` is high is accepted. Credits and status events are ignored until ``ftl_ready`` has
-  risen, because the internal reset lasts two to five cycles beyond ``rst_n``. A register request raised in the first ``cfg_clk`` cycle after
-  either reset ends is acknowledged normally.
+  cycle in which ``ftl_ready`` is high is accepted. After ``rst_n`` rises, send no status event or credit pulse
+  until ``ftl_ready`` is high. A register request raised in the first ``cfg_clk`` cycle after either reset ends is
+  acknowledged normally.
 
 Where requests meet
 -------------------
@@ -372,7 +372,7 @@ Credit return and pick in one cycle, one        Both count, the number of credit
 channel
 Back-to-back credit pulses or events while a    Every pulse and event counts; none is lost while a clock gate opens.
 channel is idle
-Status event or credit during core reset        Ignored.
+Status event or credit while ``rst_n`` is low   Ignored.
 Register write in the cycle a value is used     The old value is used in that cycle and the new one from the next.
 Two reads to one die in one channel             Issued in acceptance order.
 Reads to different channels                     Independent; their relative order on the issue port is free.
