@@ -240,8 +240,10 @@ Scan shift mode (``scan_mode`` and ``scan_en`` high, both clocks at 10 ns): ever
 Resets
 ------
 
-Both resets are asserted low, asynchronously, for any length, and each is released through a two-stage
-synchroniser in its own domain. The core's internal reset ends two or three ``clk`` edges after ``rst_n`` rises.
+Both resets are active low and may be asserted asynchronously. Each passes a two-stage synchroniser in its own
+domain. Hold each raw reset low for at least one period of its clock. The block enters reset on the third rising
+edge of that clock after the reset falls. The core's internal reset ends two or three ``clk`` edges after ``rst_n``
+rises, or up to five after a pulse shorter than three cycles.
 
 1. Assert ``rst_n`` together with the channel sequencers' reset, since the block and the sequencers must start
    from an empty command state together.
