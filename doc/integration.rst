@@ -250,9 +250,9 @@ rises, or up to five after a pulse shorter than three cycles.
 2. Release ``rst_n``. ``ftl_ready`` rises within 6 ``clk`` cycles. Status events and credit pulses are ignored
    while ``rst_n`` is low. After ``rst_n`` rises, the sequencers must send none until ``ftl_ready`` is high.
 3. Run ``cfg_clk`` for at least three cycles while ``cfg_rst_n`` is low. After that it may stop while no register
-   access is in progress. ``cfg_rst_n`` may be released before or after ``rst_n``. Register requests stay
-   unacknowledged while the core reset lasts, and a request raised in the first ``cfg_clk`` cycle after the resets
-   end is acknowledged normally.
+   access is in progress. ``cfg_rst_n`` may be released before or after ``rst_n``. A register request raised in
+   the first ``cfg_clk`` cycle after the resets end is acknowledged normally. The interface guide, section Resets,
+   states what a core reset does to an access in progress.
 
 ``cfg_rst_n`` alone clears only the register port's handshake. Start a new access only after it has risen. In
 scan mode the synchronisers are bypassed, and the raw resets reach the flops directly, so the tester controls

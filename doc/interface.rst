@@ -334,10 +334,17 @@ Resets
 Core reset alone (``rst_n``)
   Clears the read queues, the write-hold queue, fill counts, die states, credits (back to 4), the pointer stream
   and every register of the ``clk`` domain, configuration registers included. ``ftl_ready``, ``iss_valid``,
-  ``ptr_valid`` and ``ftl_throttle`` are low, status events and credit pulses are ignored while ``rst_n`` is low,
-  and register requests stay unacknowledged until the reset ends. The descriptor store and die-state memories
-  are not cleared; fill counts make their contents unused. ``rst_n`` also resets the channel sequencers: they discard a burst that the
-  reset cut, hold no command afterwards, and send credits and events only for commands issued after the reset.
+  ``ptr_valid`` and ``ftl_throttle`` are low, and status events and credit pulses are ignored while ``rst_n`` is
+  low. The descriptor store and die-state memories are not cleared; fill counts make their contents unused.
+  ``rst_n`` also resets the channel sequencers: they discard a burst that the reset cut, hold no command
+  afterwards, and send credits and events only for commands issued after the reset.
+
+  The core reset performs no register access. An access that the core had performed and acknowledged when the
+  reset took effect keeps its acknowledge and read data. It completes with the value read before the reset, and
+  its ``cfg_ack`` can rise while the reset lasts. An access not yet performed stays unacknowledged until the reset
+  ends and is then performed, so a read returns the register's value after the reset (for a configuration
+  register, its reset value) and a write takes effect after the reset. A read therefore returns a value that the
+  register held, before or after the reset, and ``ID`` always reads 0x46435301.
 
 Register port reset alone (``cfg_rst_n``)
   Clears the handshake in the ``cfg_clk`` domain: ``cfg_ack`` falls and ``cfg_rdata`` reads 0. The registers keep
