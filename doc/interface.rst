@@ -108,8 +108,9 @@ input register when it cannot move on:
 * a write waits while it must be held (see `Write ordering`_) and the four-entry write-hold queue is full.
 
 While a descriptor waits, the next one fills the skid entry and ``ftl_ready`` falls. So ``ftl_ready`` falls only
-when a read finds its channel queue full or the write-hold queue is full. Reads to other channels are never held
-behind a write that waits for its die.
+when a read finds its channel queue full or the write-hold queue is full. Reads to other channels pass a write
+that waits in the write-hold queue. A write that must be held while the queue is full stops the intake, reads
+included, until a held write leaves.
 
 ``ftl_throttle`` is registered. It is high while the write-hold queue holds a write, or while the pointers held in
 closed units (units whose program has been requested and whose burst has not ended) number at least
