@@ -112,11 +112,12 @@ when a read finds its channel queue full or the write-hold queue is full. Reads 
 that waits in the write-hold queue. A write that must be held while the queue is full stops the intake, reads
 included, until a held write leaves.
 
-``ftl_throttle`` is registered. It is high while the write-hold queue holds a write, or while the pointers held in
-closed units (units whose program has been requested and whose burst has not ended) number at least
-``STORE_WATERMARK``. Pointers in open units are not counted, because an open unit cannot drain until it fills or
-its deadline expires. The throttle is advisory: writes sent while it is high are still accepted as long as
-``ftl_ready`` is high.
+``ftl_throttle`` is high while the write-hold queue holds a write, or while the pointers held in closed units
+(units whose program has been requested and whose burst has not ended) number at least ``STORE_WATERMARK``.
+Pointers in open units are not counted, because an open unit cannot drain until it fills or its deadline expires.
+The throttle is registered. It rises at most 4 cycles after the write that raises it is accepted (or reaches the
+input register, if it waits behind another descriptor), and falls at most 5 cycles after its cause ends. It is
+advisory: writes sent while it is high are still accepted as long as ``ftl_ready`` is high.
 
 Write path
 ----------
