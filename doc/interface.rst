@@ -152,8 +152,9 @@ Program age
 
 A unit's age counts from its timestamp (its first pointer). Once a closed unit's program is still waiting and its
 age has reached ``PROGRAM_AGE``, the program is **aged**: the die takes no further plain reads, and its program
-ranks above plain reads in the issue arbiter. Starved reads to the die then reach it only through suspend. You
-should keep ``PROGRAM_AGE`` at most ``WRITE_DEADLINE``.
+ranks above plain reads in the issue arbiter. Starved reads to the die then reach it only through suspend. The
+sweep judges the age when it visits the die, so a program becomes aged within one microsecond after its unit has
+closed and its age has reached ``PROGRAM_AGE``. You should keep ``PROGRAM_AGE`` at most ``WRITE_DEADLINE``.
 
 Read path
 ---------
