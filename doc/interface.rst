@@ -197,6 +197,9 @@ channels within a class:
 4. reads
 5. programs
 
+One pointer serves every class. In the highest class that has a request, the arbiter grants the first requesting
+channel above the channel granted last, wrapping after channel 15.
+
 A program is picked only when its die is idle, its channel has a credit, and the pointer stream can queue its
 burst. When a read and a program of one die are both eligible in the same cycle, the read goes first unless the
 program is aged.
