@@ -141,7 +141,8 @@ Writes to one die take slots in the order in which they were accepted. A write g
 instead of the store when any of these holds:
 
 * its die's unit is closed;
-* its bank is being read by the pointer stream in that cycle;
+* its bank is being read by the pointer stream in that cycle (the stream reads its bank only in cycles in which a
+  beat moves, so a burst that ``ptr_ready`` holds reads none);
 * the hold queue already holds an older write to the same die.
 
 Held writes leave the queue oldest first for each die, as soon as their unit is open and their bank is free, and
