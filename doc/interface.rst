@@ -381,8 +381,9 @@ Fifth suspend wanted for one program            Not sent. The starved read waits
 Write to a closed unit                          Held, then written to slot 0 of the reopened unit after beat 15.
 Write while its bank is streamed                Held, then written in order once the bank is free.
 Two writes to one die, the older held           The newer is held behind it, so slots follow acceptance order.
-Sweep force and program request of one die      One program only. The force is checked again against the live unit
-in the same or the next cycle                   when it takes effect, and dropped if the unit has closed.
+Sweep force and a write to the same die         One program only. The force is checked again against the live unit
+                                                when it takes effect. It closes the unit with a write that it meets,
+                                                and is dropped if the unit has closed.
 Sweep reads a row, then a first write reopens   The force is dropped: it applies only to a unit that was open and not
 the unit                                        empty when its row was read and that has had no first write since.
 Credit return and pick in one cycle, one        Both count, the number of credits is unchanged.
