@@ -39,11 +39,12 @@ module fcs_sweep (
   logic [6:0] position;
   logic       position_needed;
   logic       read_free;
+  logic       walk_busy;
 
   assign position_needed = unit_filling[position] || (program_waiting[position] && !program_aged[position]);
   assign read_go = read_valid && !table_write;
   assign read_free = !read_valid || read_go;
-  assign tick_take = tick_pending && !busy;
+  assign tick_take = tick_pending && !walk_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -140,26 +141,15 @@ module fcs_sweep (
   // keep every hit until its unit takes it
   // The walk moves on one die a cycle and never waits for a unit, so each hit
   // sets its die's bit and stays until taken. A first write to the die drops
-  // its force: the unit read from the row is then no longer the live one.
+  // its force: the unit read from the row is then no longer the live one. A
+  // hit on a die whose bit is still set from an earlier pass changes nothing.
   logic [127:0] force_pending;
-  logic [127:0] force_lowest;
+  logic [6:0]   drain_die;
+  logic         drain_free;
   logic         force_load;
-  logic [6:0]   force_next;
 
-  always_comb begin
-    logic below;
-    below = 1'b0;
-    force_next = '0;
-    for (int d = 0; d < 128; d++) begin
-      force_lowest[d] = force_pending[d] && !below;
-      below = below || force_pending[d];
-      if (force_lowest[d]) begin
-        force_next = 7'(d);
-      end
-    end
-  end
-
-  assign force_load = |force_pending && (!force_valid || force_taken);
+  assign drain_free = !force_valid || force_taken;
+  assign force_load = drain_free && force_pending[drain_die];
 
   always_ff @(posedge clk) begin
     for (int d = 0; d < 128; d++) begin
@@ -169,7 +159,7 @@ module fcs_sweep (
       end else begin
         if (force_hit && check_die == 7'(d) && !check_stale && !(first_write && first_write_die == 7'(d))) begin
           force_pending[d] <= 1'b1;
-        end else if ((force_load && force_lowest[d]) || (first_write && first_write_die == 7'(d))) begin
+        end else if ((force_load && drain_die == 7'(d)) || (first_write && first_write_die == 7'(d))) begin
           force_pending[d] <= 1'b0;
         end
         if (age_hit && check_die == 7'(d)) begin
@@ -181,7 +171,19 @@ module fcs_sweep (
     end
   end
 
-  // offer the lowest pending force to the coalescing unit from a register
+  // scan the pending forces in die order
+  // The scan stops while the offered force waits, and steps one die a cycle
+  // otherwise, so it picks no die twice for one hit and needs no priority
+  // encoder.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_die <= '0;
+    end else if (drain_free && |force_pending) begin
+      drain_die <= drain_die + 7'd1;
+    end
+  end
+
+  // offer one force at a time to the coalescing unit
   // A force that is not taken, because its unit's gate is shut or a write to
   // the same die is being applied, stays offered and is tried again.
   always_ff @(posedge clk) begin
@@ -198,13 +200,17 @@ module fcs_sweep (
 
   always_ff @(posedge clk) begin
     if (force_load) begin
-      force_die <= force_next;
-      force_stale <= first_write && first_write_die == force_next;
+      force_die <= drain_die;
+      force_stale <= first_write && first_write_die == drain_die;
     end else if (first_write && first_write_die == force_die) begin
       force_stale <= 1'b1;
     end
   end
 
-  assign busy = walking || read_valid || row_valid || check_valid || force_valid || |force_pending || |aged_marks;
+  // start a pass only once the last one has read its rows
+  // Pending forces and marks keep the gate open but do not hold the walk, so
+  // the sweep still visits every die between ticks 256 cycles apart.
+  assign walk_busy = walking || read_valid || row_valid || check_valid;
+  assign busy = walk_busy || force_valid || |force_pending || |aged_marks;
 
 endmodule
