@@ -144,12 +144,13 @@ module fcs_sweep (
   // its force: the unit read from the row is then no longer the live one. A
   // hit on a die whose bit is still set from an earlier pass changes nothing.
   logic [127:0] force_pending;
-  logic [6:0]   drain_die;
+  logic [127:0] force_lowest;
+  logic [6:0]   force_next;
   logic         drain_free;
   logic         force_load;
 
   assign drain_free = !force_valid || force_taken;
-  assign force_load = drain_free && force_pending[drain_die];
+  assign force_load = drain_free && |force_pending;
 
   always_ff @(posedge clk) begin
     for (int d = 0; d < 128; d++) begin
@@ -159,7 +160,7 @@ module fcs_sweep (
       end else begin
         if (force_hit && check_die == 7'(d) && !check_stale && !(first_write && first_write_die == 7'(d))) begin
           force_pending[d] <= 1'b1;
-        end else if ((force_load && drain_die == 7'(d)) || (first_write && first_write_die == 7'(d))) begin
+        end else if ((force_load && force_lowest[d]) || (first_write && first_write_die == 7'(d))) begin
           force_pending[d] <= 1'b0;
         end
         if (age_hit && check_die == 7'(d)) begin
@@ -171,15 +172,47 @@ module fcs_sweep (
     end
   end
 
-  // scan the pending forces in die order
-  // The scan stops while the offered force waits, and steps one die a cycle
-  // otherwise, so it picks no die twice for one hit and needs no priority
-  // encoder.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      drain_die <= '0;
-    end else if (drain_free && |force_pending) begin
-      drain_die <= drain_die + 7'd1;
+  // pick the lowest pending die, a group of eight at a time
+  // Each term below is a separate OR of the lower bits, so the pick stays a
+  // shallow tree rather than a chain through all 128 dies.
+  logic [15:0] group_any;
+  logic [15:0] group_first;
+  logic [7:0]  group_bits;
+  logic [7:0]  bit_first;
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      group_any[g] = |force_pending[8*g +: 8];
+    end
+    for (int g = 0; g < 16; g++) begin
+      group_first[g] = group_any[g] && !(|(group_any & ((16'd1 << g) - 16'd1)));
+    end
+    for (int i = 0; i < 8; i++) begin
+      logic [15:0] column;
+      for (int g = 0; g < 16; g++) begin
+        column[g] = force_pending[8*g + i];
+      end
+      group_bits[i] = |(group_first & column);
+    end
+    for (int i = 0; i < 8; i++) begin
+      bit_first[i] = group_bits[i] && !(|(group_bits & ((8'd1 << i) - 8'd1)));
+    end
+    for (int d = 0; d < 128; d++) begin
+      force_lowest[d] = group_first[d / 8] && bit_first[d % 8];
+    end
+    for (int k = 0; k < 4; k++) begin
+      logic [15:0] weight;
+      for (int g = 0; g < 16; g++) begin
+        weight[g] = g[k];
+      end
+      force_next[3 + k] = |(group_first & weight);
+    end
+    for (int k = 0; k < 3; k++) begin
+      logic [7:0] weight;
+      for (int i = 0; i < 8; i++) begin
+        weight[i] = i[k];
+      end
+      force_next[k] = |(bit_first & weight);
     end
   end
 
@@ -200,8 +233,8 @@ module fcs_sweep (
 
   always_ff @(posedge clk) begin
     if (force_load) begin
-      force_die <= drain_die;
-      force_stale <= first_write && first_write_die == drain_die;
+      force_die <= force_next;
+      force_stale <= first_write && first_write_die == force_next;
     end else if (first_write && first_write_die == force_die) begin
       force_stale <= 1'b1;
     end
