@@ -1961,6 +1961,137 @@ module fcs_tb;
     wait_settled(drain_timeout(), what);
   endtask
 
+  // Pointer counts of one die's programs logged after a cycle
+  function automatic string program_counts(int die, int since);
+    string counts = "";
+    foreach (log_command[index])
+      if (log_cycle[index] > since && int'(log_command[index][92:86]) == die && log_command[index][95:93] == CMD_PROGRAM)
+        counts = {counts, $sformatf(" %0d", int'(log_command[index][84:80]))};
+    return counts;
+  endfunction
+
+  task automatic wait_tick_offset(int offset);
+    while (cycle - tick_cycle < offset && !failed) @(negedge clk);
+  endtask
+
+  // Run deadline, every die's deadline passing at one tick
+  task automatic deadlines_at_one_tick();
+    string what = "128 deadlines at one tick";
+    int late_dies[8] = '{96, 101, 106, 111, 113, 118, 123, 124};
+    int start;
+    int first_us;
+    string wrong = "";
+    note($sformatf("phase: %s", what));
+    wait_settled(drain_timeout(), what);
+    configure(2, 2, 63, 63);
+    tick_period = 850;
+    log_enable = 1'b1;
+    wait_tick();
+
+    // Open one unit on every die
+    start = cycle;
+    first_us = tb_us;
+    wait_tick_offset(10);
+    for (int die = 0; die < DIES; die++) void'(send_write(die));
+    wait_intake(400, what);
+    for (int die = 0; die < DIES; die++)
+      if (write_queue[die].size() != 1 || write_queue[die][0].accept_us != first_us)
+        fail($sformatf("%s: write to die %0d not accepted in microsecond %0d", what, die, first_us));
+    note($sformatf("%s: 128 writes accepted in microsecond %0d, deadlines at %0d", what, first_us, first_us + 2));
+
+    // Send late writes once every unit should have closed
+    wait_count(first_us + 3, what);
+    wait_tick_offset(70);
+    foreach (late_dies[index]) void'(send_write(late_dies[index]));
+    wait_intake(400, what);
+    note($sformatf("%s: late writes to dies 96 to 127 accepted from tick +70", what));
+    wait_settled(drain_timeout(), what);
+
+    // Check one program per unit
+    for (int die = 0; die < DIES; die++) begin
+      bit late = 1'b0;
+      string counts;
+      foreach (late_dies[index]) if (late_dies[index] == die) late = 1'b1;
+      counts = program_counts(die, start);
+      if (counts != (late ? " 1 1" : " 1")) begin
+        note($sformatf("%s: die %0d programmed%s pointers, expected %s", what, die, counts, late ? "1 then 1" : "1"));
+        if (wrong == "") wrong = $sformatf("die %0d programmed%s pointers", die, counts);
+        else wrong = $sformatf("%s, die %0d%s", wrong, die, counts);
+      end else if (late) begin
+        note($sformatf("%s: die %0d programmed 1 pointer, then the late write alone", what, die));
+      end
+    end
+    if (wrong != "") fail($sformatf("%s: %s", what, wrong));
+    log_command.delete();
+    log_cycle.delete();
+    log_enable = 1'b0;
+  endtask
+
+  // Run deadline, a write to the die in the cycles around its deadline force. The sequencer is
+  // idle, so the forced PROGRAM issues a fixed number of cycles after the tick.
+  task automatic force_meets_write();
+    string what = "write into the deadline force";
+    int die = 100;
+    int issue_offset;
+    int joined = 0;
+    int missed = 0;
+    int start;
+    int first_us;
+    note($sformatf("phase: %s", what));
+    wait_settled(drain_timeout(), what);
+    configure(2, 2, 63, 63);
+    tick_period = 850;
+    log_enable = 1'b1;
+
+    // Time the force with a lone write
+    wait_tick();
+    first_us = tb_us;
+    wait_tick_offset(10);
+    void'(send_write(die));
+    wait_program_issued(die, program_issue_cycle[die], 4 * tick_period, what);
+    issue_offset = program_issue_offset[die];
+    if (program_issue_us[die] != first_us + 2)
+      fail($sformatf("%s: lone write to die %0d programmed in microsecond %0d, deadline %0d", what, die,
+                     program_issue_us[die], first_us + 2));
+    note($sformatf("%s: lone write to die %0d programmed at tick +%0d of its deadline microsecond", what, die, issue_offset));
+    wait_settled(drain_timeout(), what);
+
+    // Sweep the second write from 18 to 6 cycles ahead of the lone write's PROGRAM
+    for (int offset = issue_offset - 18; offset <= issue_offset - 6 && !failed; offset++) begin
+      string counts;
+      wait_tick();
+      start = cycle;
+      first_us = tb_us;
+      wait_tick_offset(10);
+      void'(send_write(die));
+
+      // Send the second write into the force and the third after the next tick
+      wait_count(first_us + 2, what);
+      wait_tick_offset(offset);
+      void'(send_write(die));
+      wait_count(first_us + 3, what);
+      if (program_counts(die, start) == "")
+        fail($sformatf("%s: second write sent at tick +%0d, die %0d not programmed in its deadline microsecond",
+                       what, offset, die));
+      wait_tick_offset(70);
+      void'(send_write(die));
+      wait_settled(drain_timeout(), what);
+
+      // Check that the third write opened a unit of its own
+      counts = program_counts(die, start);
+      if (counts == " 2 1") joined++;
+      else if (counts == " 1 2") missed++;
+      else fail($sformatf("%s: second write sent at tick +%0d, die %0d programmed%s pointers, expected 2 then 1 or 1 then 2",
+                          what, offset, die, counts));
+      note($sformatf("%s: second write sent at tick +%0d, programs of%s pointers", what, offset, counts));
+    end
+    note($sformatf("%s: second write joined the forced unit at %0d offsets, opened the next one at %0d", what, joined, missed));
+    if (joined == 0 || missed == 0) fail($sformatf("%s: the offsets did not straddle the force", what));
+    log_command.delete();
+    log_cycle.delete();
+    log_enable = 1'b0;
+  endtask
+
   task automatic test_deadline();
     int first_us;
     int force_start;
@@ -2069,6 +2200,9 @@ module fcs_tb;
       for (int trial = 0; trial < 8; trial++)
         if (write_queue[trial_die(round, trial)].size() != 0)
           fail($sformatf("die %0d: single write not programmed within its deadline", trial_die(round, trial)));
+
+    deadlines_at_one_tick();
+    force_meets_write();
   endtask
 
   // Run throttle
@@ -3226,7 +3360,7 @@ module fcs_tb;
       "workload": watchdog_cycles = 40000;
       "latency": watchdog_cycles = 20000;
       "throttle": watchdog_cycles = 40000;
-      "deadline": watchdog_cycles = 140000;
+      "deadline": watchdog_cycles = 240000;
       "suspend": watchdog_cycles = 120000;
       "idle": watchdog_cycles = 50000;
       "order": watchdog_cycles = 80000;
