@@ -1732,6 +1732,71 @@ module fcs_tb;
     wait_settled(12000, what);
   endtask
 
+  // Age the programs of all eight dies of channel 11 at one tick while every die is reading
+  task automatic aged_at_one_tick();
+    string what = "eight programs of one channel aged at one tick";
+    int first_die = 88;
+    int first_us;
+    int since;
+    string wrong = "";
+    note($sformatf("phase: %s", what));
+    wait_settled(drain_timeout(), what);
+    configure(4, 2, 30, 63);
+    tick_period = 850;
+    log_enable = 1'b1;
+
+    // Keep every die of channel 11 reading
+    for (int die = first_die; die < first_die + DIES_PER_CHANNEL; die++) begin
+      read_time_fixed[die] = 20000;
+      void'(send_read(die));
+    end
+    for (int die = first_die; die < first_die + DIES_PER_CHANNEL; die++) wait_view(die, VIEW_READING, 400, what);
+
+    // Close one unit on each die in one microsecond, then queue a plain read
+    wait_tick();
+    first_us = tb_us;
+    for (int die = first_die; die < first_die + DIES_PER_CHANNEL; die++) fill_unit(die);
+    for (int die = first_die; die < first_die + DIES_PER_CHANNEL; die++) void'(send_read(die));
+    wait_intake(600, what);
+    for (int die = first_die; die < first_die + DIES_PER_CHANNEL; die++)
+      if (write_queue[die].size() != UNIT_SLOTS || write_queue[die][0].accept_us != first_us
+          || write_queue[die][UNIT_SLOTS - 1].accept_us != first_us)
+        fail($sformatf("%s: unit of die %0d not filled in microsecond %0d", what, die, first_us));
+    note($sformatf("%s: units of dies 88 to 95 closed in microsecond %0d, aged at %0d", what, first_us, first_us + 2));
+
+    // End the reads 300 cycles after the tick that ages the programs
+    wait_count(first_us + 2, what);
+    wait_tick_offset(300);
+    since = cycle;
+    for (int die = first_die; die < first_die + DIES_PER_CHANNEL; die++) begin
+      read_timer[die] = 1;
+      read_time_fixed[die] = 0;
+    end
+    note($sformatf("%s: READ_DONE sent for dies 88 to 95 at tick +%0d", what, cycle - tick_cycle));
+    wait_settled(drain_timeout(), what);
+
+    // Check that each die took its program first
+    for (int die = first_die; die < first_die + DIES_PER_CHANNEL; die++) begin
+      string command = "nothing";
+      foreach (log_command[index])
+        if (log_cycle[index] > since && int'(log_command[index][92:86]) == die) begin
+          command = command_name(log_command[index][95:93]);
+          break;
+        end
+      if (command != "PROGRAM") begin
+        note($sformatf("%s: die %0d took %s before its aged PROGRAM", what, die, command));
+        if (wrong == "") wrong = $sformatf("die %0d took %s before its aged PROGRAM", die, command);
+        else wrong = $sformatf("%s, die %0d %s", wrong, die, command);
+      end else begin
+        note($sformatf("%s: die %0d took its aged PROGRAM before the plain read", what, die));
+      end
+    end
+    if (wrong != "") fail($sformatf("%s: %s", what, wrong));
+    log_command.delete();
+    log_cycle.delete();
+    log_enable = 1'b0;
+  endtask
+
   task automatic test_suspend();
     logic [63:0] payload;
     logic [63:0] others[$];
@@ -1849,6 +1914,7 @@ module fcs_tb;
     suspend_every_die();
     suspend_end_every_die();
     control_before_starved();
+    aged_at_one_tick();
   endtask
 
   // Run deadline
