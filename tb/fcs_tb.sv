@@ -2792,6 +2792,8 @@ module fcs_tb;
     if (first_order != second_order)
       fail($sformatf("issue order after a core reset depends on the traffic before it:%s against%s",
                      first_order, second_order));
+
+    reads_cut_by_reset();
   endtask
 
   // Issue the last command before an idle core reset on one channel, then send a read to each of
@@ -2828,6 +2830,95 @@ module fcs_tb;
     log_cycle.delete();
     hold_all(1'b0);
     wait_reads(1000, "reads after the reset");
+  endtask
+
+  // Read a register with rst_n pulled low a number of clk cycles after cfg_req rises. The read must
+  // return the value from before the reset or the one after it. The value and the acknowledge's
+  // distance from the end of the reset, in cfg_clk cycles, are returned.
+  task automatic cut_register_read(input string name, input logic [7:0] address, input logic [31:0] earlier,
+                                   input logic [31:0] reset_value, input int delay, input int length,
+                                   output logic [31:0] value, output real ack_after);
+    string what = $sformatf("read of %s cut by rst_n low from %0d cycles after cfg_req for %0d cycles",
+                            name, delay, length);
+    realtime release_ns = 0.0;
+    realtime ack_ns = 0.0;
+    value = '0;
+    @(negedge cfg_clk);
+    cfg_req <= 1'b1;
+    cfg_we <= 1'b0;
+    cfg_addr <= address;
+    fork
+      begin
+        repeat (delay) @(negedge clk);
+        rst_n_next = 1'b0;
+        repeat (length) @(negedge clk);
+        rst_n_next = 1'b1;
+        wait (rst_n === 1'b1);
+        release_ns = $realtime;
+      end
+      begin
+        int waited = 0;
+        while (cfg_ack !== 1'b1 && !failed) begin
+          @(posedge cfg_clk);
+          waited++;
+          if (waited > cfg_timeout) fail($sformatf("%s: cfg_ack did not rise", what));
+        end
+        ack_ns = $realtime;
+        value = cfg_rdata;
+        @(negedge cfg_clk);
+        cfg_req <= 1'b0;
+        waited = 0;
+        while (cfg_ack !== 1'b0 && !failed) begin
+          @(posedge cfg_clk);
+          waited++;
+          if (waited > cfg_timeout) fail($sformatf("%s: cfg_ack did not fall", what));
+        end
+      end
+    join
+    ack_after = (ack_ns - release_ns) / cfg_period_ns;
+
+    // Check the value and the acknowledge
+    if (value !== earlier && value !== reset_value)
+      fail($sformatf("%s: reads %h, expected %h from before the reset or %h after it", what, value, earlier, reset_value));
+    if (earlier != reset_value && value === reset_value && ack_after < 0.0)
+      fail($sformatf("%s: read the value after the reset, acknowledged %0.1f cfg_clk cycles before rst_n rose",
+                     what, -ack_after));
+    if (ack_after > RESET_TO_ACK_CFG_CYCLES)
+      fail($sformatf("%s: cfg_ack rose %0.1f cfg_clk cycles after rst_n, the bound is %0d", what, ack_after,
+                     RESET_TO_ACK_CFG_CYCLES));
+  endtask
+
+  // Sweep the start of the core reset over every clk cycle of a register read, each with a random length
+  task automatic reads_cut_by_reset();
+    logic [7:0] addresses[3] = '{REG_WRITE_DEADLINE, REG_WRITE_DEADLINE, REG_ID};
+    logic [31:0] written = 32'h450d;
+    real latest = -1000.0;
+    note("phase: register reads cut by a core reset");
+    for (int delay = 0; delay <= 40 && !failed; delay++) begin
+      string seen = "";
+      foreach (addresses[trial]) begin
+        logic [31:0] value;
+        real ack_after;
+        int length = random_range(3, 40);
+        if (addresses[trial] == REG_ID) begin
+          cut_register_read("ID", REG_ID, ID_VALUE, ID_VALUE, delay, length, value, ack_after);
+        end else begin
+          cfg_write(REG_WRITE_DEADLINE, written);
+          cut_register_read("WRITE_DEADLINE", REG_WRITE_DEADLINE, written, RESET_WRITE_DEADLINE, delay, length, value, ack_after);
+        end
+        if (ack_after > latest) latest = ack_after;
+        if (seen != "") seen = {seen, ","};
+        seen = {seen, $sformatf(" %h (%0d cycles low, ack %0.1f)", value, length, ack_after)};
+      end
+      cfg_expect(REG_WRITE_DEADLINE, RESET_WRITE_DEADLINE, 32'hFFFFFFFF,
+                 $sformatf("next access after the reads cut from %0d cycles after cfg_req", delay));
+      note($sformatf("rst_n low from %0d cycles after cfg_req, reads of%s", delay, seen));
+    end
+    note($sformatf("latest cfg_ack %0.1f cfg_clk cycles after rst_n rose", latest));
+
+    // Reset once more for longer than four cycles, since a shorter reset leaves the port checks off
+    core_reset(12, 1'b0);
+    wait_cycles(20);
   endtask
 
   // Run reset_cfg
@@ -3431,6 +3522,7 @@ module fcs_tb;
       "idle": watchdog_cycles = 50000;
       "order": watchdog_cycles = 80000;
       "credits": watchdog_cycles = 40000;
+      "reset_core": watchdog_cycles = 60000;
       default: watchdog_cycles = 30000;
     endcase
     power_up();

@@ -13,6 +13,9 @@ package fcs_tb_pkg;
   localparam int READ_QUEUE_DEPTH = 12;
   localparam int RESET_TO_READY_CYCLES = 6;
 
+  // cfg_clk cycles from rst_n rising to the acknowledge of a register access held back by the core reset
+  localparam int RESET_TO_ACK_CFG_CYCLES = 8;
+
   // Minimum tick_us spacing of the interface guide (Registers)
   localparam int TICK_SPACING = 256;
 
