@@ -2093,6 +2093,57 @@ module fcs_tb;
     log_enable = 1'b0;
   endtask
 
+  // Run deadline, one force while every other die holds a unit that is not yet due
+  task automatic force_among_open_units();
+    string what = "one deadline force among 127 open units";
+    int forced_die = 64;
+    int start;
+    int first_us;
+    string early = "";
+    int early_count = 0;
+    note($sformatf("phase: %s", what));
+    wait_settled(drain_timeout(), what);
+    configure(2, 2, 63, 63);
+    tick_period = 850;
+    log_enable = 1'b1;
+
+    // Open the forced unit one microsecond ahead of the others
+    wait_tick();
+    start = cycle;
+    first_us = tb_us;
+    wait_tick_offset(10);
+    void'(send_write(forced_die));
+    wait_count(first_us + 1, what);
+    wait_tick_offset(10);
+    for (int die = 0; die < DIES; die++) if (die != forced_die) void'(send_write(die));
+    wait_intake(400, what);
+    for (int die = 0; die < DIES; die++)
+      if (die != forced_die && (write_queue[die].size() != 1 || write_queue[die][0].accept_us != first_us + 1))
+        fail($sformatf("%s: write to die %0d not accepted in microsecond %0d", what, die, first_us + 1));
+    note($sformatf("%s: die %0d due at %0d, the other dies at %0d", what, forced_die, first_us + 2, first_us + 3));
+
+    // Check that the force closed its own unit alone
+    wait_count(first_us + 3, what);
+    if (program_counts(forced_die, start) != " 1")
+      fail($sformatf("%s: die %0d programmed%s pointers in its deadline microsecond, expected 1", what, forced_die,
+                     program_counts(forced_die, start)));
+    for (int die = 0; die < DIES; die++)
+      if (die != forced_die && program_counts(die, start) != "") begin
+        note($sformatf("%s: die %0d programmed a microsecond ahead of its deadline", what, die));
+        early = {early, $sformatf(" %0d", die)};
+        early_count++;
+      end
+    if (early_count == 1)
+      fail($sformatf("%s: the force of die %0d also programmed die%s ahead of its deadline", what, forced_die, early));
+    else if (early_count > 1)
+      fail($sformatf("%s: the force of die %0d also programmed dies%s ahead of their deadline", what, forced_die, early));
+    note($sformatf("%s: only die %0d programmed in microsecond %0d", what, forced_die, first_us + 2));
+    wait_settled(drain_timeout(), what);
+    log_command.delete();
+    log_cycle.delete();
+    log_enable = 1'b0;
+  endtask
+
   // Run deadline, a write to the die in the cycles around its deadline force. The sequencer is
   // idle, so the forced PROGRAM issues a fixed number of cycles after the tick.
   task automatic force_meets_write();
@@ -2268,6 +2319,7 @@ module fcs_tb;
           fail($sformatf("die %0d: single write not programmed within its deadline", trial_die(round, trial)));
 
     deadlines_at_one_tick();
+    force_among_open_units();
     force_meets_write();
   endtask
 
