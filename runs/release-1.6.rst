@@ -384,3 +384,71 @@ ps at SS, +1.4 ps at TT, +1.3 ps at FF, all output setup at
 ``cfg_rdata[20]``; most pessimistic with the derates -1.3, -1.2 and -1.2 ps
 (output hold, ``cfg_rdata[20]``); without derates -42.3, -31.3 and -25.0 ps
 at ``ftl_data[127]``.
+
+Release build: commit f4dd65a (SIGNOFF PASS)
+--------------------------------------------
+
+A fresh clone of f4dd65a (flow of 7347f63), ``build`` a link to an empty
+cache folder, ``make signoff`` started at 15:36:56 and was left alone. It
+ended with status 0 at 19:28:26; the GDS was written at 19:01:49, 3 hours 25
+minutes after the start. The machine was shared with a build of the mended
+RTL (run rtl2) from synthesis to global route, a bench and mutant run and
+one CI run, and the release build was run at nice 10 from the clean route
+on.
+
+==================  =========  ================================================
+Stage               Time       Notes
+==================  =========  ================================================
+synth               238 s
+floorplan           13 s
+global_place        569 s
+stitch              7 s
+place               127 s
+cts                 2,312 s
+skew                589 s
+global_route        1,868 s
+trunk_route         195 s
+detail_route        1,948 s
+route_rule_check    110 s      PASS: 0 trunk segments off M6/M7
+extract_route       40 s
+clock_slew          56 s
+clock_route         1,163 s
+extract_clock       40 s
+clock_slew_after    44 s
+eco_vt              107 s
+eco                 1,366 s
+route_clean         853 s      0 violations at the end; 8 nets changed, the
+                               trunk unchanged
+route_patch         468 s      0 violations; one patch on each of
+                               ``delaynet_123_clk`` and ``delaynet_144_clk``,
+                               0 trunk wires or vias changed
+finish              153 s      setup +11.9 ps at SS, hold +8.7 ps at FF
+gds                 15 s
+==================  =========  ================================================
+
+Every output from synthesis to the GDS has the SHA-256 of build 1 and build 2
+to the ECO (the table under Repeat runs), and of build 2's clean route and
+the patch trial from there on (the table under Repeat runs of the new
+stages), the SPEF without its ``*DATE`` line included: ``5_4_eco.odb``
+e902a9e6038653e4, ``5_5_clean.odb`` 32b8bf6459f7ed48, ``5_6_patch.odb``
+8fd6957424e2b498, ``6_final.odb`` b47ef99161a7ba6a, ``6_final.gds``
+941bcdc3ccd68676. Three clean builds of the flow thus wrote one layout, and
+the trial that sign-off passed is that layout. The layout picture is
+``runs/release-1.6_layout.png`` again, byte for byte.
+
+Sign-off, from ``make signoff`` (``--record``)::
+
+  PASS  routing      6 of 6 items passed, 1321 s
+  PASS  drc          3 of 3 items passed, 1420 s
+  PASS  mutants      2 of 2 items passed, 1558 s
+  SIGNOFF PASS fcs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every group passed. Figures: setup +11.9 ps at SS (+489 ps in shift), hold
++8.7 ps at FF, +11.1 ps at SS, +14.6 ps at TT, TT clock-pin slew 49.1 ps,
+skew 53.1 ps, port skew 27.4 ps, IR drop 1.755% (12.3 mV), 58.04 mW, 0 drc
+markers, 544,248 um of wire, 68,688 cells after synthesis and 79,251 placed.
+Own checks, all PASS: floorplan check, rule check (0 trunk segments off
+M6/M7, 0 unpadded pin-dense instances, 0 shapes on reserved tracks), clock
+skew 54.2 ps (SS) and 39.5 ps (FF), SLVT 0.97% (766 of 79,251), idle power
+10.41%, shifted-offset IR 1.56% (10.90 mV on VSS), scan shift 16 of 16
+chains (9,361 flops), reset X check.
