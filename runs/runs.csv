@@ -55,3 +55,6 @@ release-1.5 build 1,"one unbroken make signoff from an empty build folder on d34
 release-1.6 build 1,"one unbroken make signoff from an empty build folder on ac192c3 (trunk routed first and held, no mirroring); beside the repeat runs","signoff (FAIL: routing, drc)",+11.8,0.0,+8.5 (FF),0,"0 router; 13 sign-off routing markers, 3 drc",,79251,"stages to GDS 9,626 s, GDS 2 h 41 min after the start, on a shared machine; cts 2,225, global route 1,505, trunk route 184, detailed route 1,482, clock_route 779, eco 1,151 s; 1 hold buffer; SIGNOFF FAIL (26 passed; routing, drc), every own check PASS; verdict in runs/release-1.6.rst"
 release-1.6 build 2,"one unbroken make signoff from an empty build folder on ac6296d (clean route with the trunk FIXED after the ECO); machine otherwise idle","signoff (FAIL: routing, drc)",+11.9,0.0,+8.7 (FF),0,"0 router; 2 sign-off routing markers, 1 drc",,79251,"GDS 2 h 42 min after the start; cts 1,965, global route 1,797, trunk route 159, detailed route 1,255, clock_route 716, eco 1,077, route_clean 769 s; outputs to 5_4_eco.odb equal to build 1 byte for byte; SIGNOFF FAIL (26 passed; routing, drc), every own check PASS; verdict in runs/release-1.6.rst"
 release-1.6 patch trial,"build 2's folder copied; make gds -o route-clean with the route_patch stage of 7347f63, then signoff run without --record and the own checks but the floorplan check",signoff,+11.9,0.0,+8.7 (FF),0,0,,79251,"route_patch 472 s: one patch on each of 2 trunk nets, 0 trunk wires or vias changed; SIGNOFF PASS (29 passed), own checks PASS; not one unbroken build; verdict in runs/release-1.6.rst"
+release-1.6 release build,"one unbroken make signoff from an empty build folder on f4dd65a (flow of 7347f63, with route_clean and route_patch); beside the rtl2 build",signoff,+11.9,0.0,+8.7 (FF),0,0,,79251,"GDS 3 h 25 min after the start on a shared machine; cts 2,312, global route 1,868, detailed route 1,948, clock_route 1,163, eco 1,366, route_clean 853, route_patch 468 s; every output equal to builds 1 and 2 and the patch trial byte for byte; SIGNOFF PASS (28 passed), every own check PASS; verdict in runs/release-1.6.rst"
+rtl2 first pick,"make signoff of 17718f8 (sweep pending vectors with a 128-bit priority chain), stopped in the tree stage",place,-325.5,,,,,,,"placement repair from -623.7 ps to -325.5 ps, 756 violating endpoints; worst u_sweep.force_stale through 50 NAND3/NOR3 gates; verdict in runs/rtl2.rst"
+rtl2 scan pointer,"make signoff of 4dfbcbf (pending forces drained by a scan pointer), stopped in the tree stage",place,+0.6,,,,,,,"placement repair from -279.5 ps to +0.6 ps; dropped because a lone force waited up to 127 cycles; verdict in runs/rtl2.rst"
