@@ -9,7 +9,7 @@ commit that added the record.
 =======  =========  ==========  ==============  ==================
 Release  Commit     Date        Signed off      Record
 =======  =========  ==========  ==============  ==================
-1.6      ac6296d    2026-12-24  no (2 builds)   release-1.6
+1.6      f4dd65a    2026-12-24  yes (build 3)   release-1.6
 1.5      d347633    2026-12-23  yes             release-1.5
 1.4      97bf103    2026-12-23  yes (build 3)   release-1.4
 1.3      235f670    2026-12-22  yes             release-1.3
@@ -21,23 +21,15 @@ Release  Commit     Date        Signed off      Record
 Release 1.6
 -----------
 
-Not released yet. Two builds, each one unbroken ``make signoff`` from an empty build folder, failed sign-off in
-the routing and drc groups only; every other group and every own check passed in both.
-
-* Build 1, commit ac192c3, 2 hours 41 minutes to the GDS on a shared machine. The trunk routes alone on M6/M7
-  before any other net and is held as special wiring through every later route, so the rule check passed on the
-  detailed route's own output. The router does not apply corner spacing and end-of-line rules against the held
-  wiring, and sign-off found 13 such markers (3 in its drc). Setup +11.8 ps, hold +8.5 ps at FF.
-* Build 2, commit ac6296d, 2 hours 42 minutes to the GDS on an idle machine, adds a last route with the trunk's
-  wires FIXED (stage ``route_clean``). Its outputs up to the ECO equal build 1's byte for byte. Sign-off found 2
-  M3 corner-spacing markers (1 in its drc), at trunk vias, which the router mends only with a patch on the trunk's
-  own wire. Setup +11.9 ps, hold +8.7 ps at FF.
-
-Commit 7347f63 adds the stage ``route_patch``, the same route with the trunk as ordinary nets, which may add
-patches to the trunk but fails if its wires or vias change. Run on build 2's layout, it added one patch to each of
-the two trunk nets and the layout gave ``SIGNOFF PASS fcs: 29 passed`` with every own check that ran passing (all but the floorplan check; a trial, not
-one unbroken build). The tree and skew stages no longer mirror cells, and the view generator writes early and late
-views with the derates in. Release 1.5 stays the last signed-off release.
+Commit f4dd65a, one unbroken ``make signoff`` from an empty build folder, 3 hours 25 minutes to the GDS on a shared
+machine, gave ``SIGNOFF PASS fcs: 28 passed`` with every own check passing: setup +11.9 ps at SS, hold +8.7 ps at
+FF, skew 54.2 ps. The clock trunk routes alone on M6/M7 before any other net and is held through every later route,
+and two last route passes, with the trunk's wires FIXED and then as ordinary nets, mend the corner and end-of-line
+breaks that the held trunk hides from the router. The tree and skew stages no longer mirror cells, and every stage
+repeats: the release build wrote the same bytes, the GDS included, as builds 1 (ac192c3) and 2 (ac6296d) up to the
+ECO and as build 2's patch trial after it. Builds 1 and 2 failed sign-off in the routing and drc groups only, on 13
+and 2 markers at the held trunk. The view generator writes early and late views with the derates in. Release 1.6
+carries the RTL frozen at 55b1483, before the sweep and register-reset mend.
 
 Release 1.5
 -----------
