@@ -400,7 +400,9 @@ the run that judged it.
        byte for byte for every stage, from synthesis through the tree, skew, global and detailed routes, clock
        repair, both ECOs, the finish stage and the GDS. Release-1.6 build 2, a second clean build: every output
        to the ECO's equal to build 1's; its new stage ``route_clean`` run again on the same input wrote the same
-       bytes, and so did the patch pass, by hand and as the stage. Closed for the flow.
+       bytes, and so did the patch pass, by hand and as the stage. Release 1.6's release build (f4dd65a):
+       every output, the GDS included, equal to builds 1 and 2 to the ECO and to the patch trial after it.
+       Closed.
    * - H3
      - The integration guide carried release 1.3's figures.
      - moderate
@@ -435,5 +437,7 @@ the run that judged it.
        trunk's wires FIXED (stage ``route_clean``): 2 M3 corner-spacing markers left (1 drc), at trunk vias,
        SIGNOFF FAIL. The stage ``route_patch`` (7347f63) routes once more with the trunk as ordinary nets and
        fails if a trunk wire or via changes; on build 2's layout it added one patch to each of the two trunk
-       nets, and that layout gave SIGNOFF PASS (29 passed) with every own check that ran passing (all but the floorplan check), as a trial. Open: one
-       unbroken build of a commit with ``route_patch`` (release 1.6).
+       nets, and that layout gave SIGNOFF PASS (29 passed) with every own check that ran passing (all but the
+       floorplan check), as a trial. Release 1.6's release build (f4dd65a), one unbroken ``make signoff``: rule
+       check PASS on ``5_2_route.odb`` and on the final database, SIGNOFF PASS (28 passed) with every own check
+       passing. Closed.
