@@ -5,26 +5,29 @@ Ingwiller-FCS is delivered as one hard block, ``fcs``, for the SSD controller's 
 rectangle in ASAP7 that runs at 850 MHz, with eleven SRAM macros inside. You integrate it from the hand-off views
 and this guide alone. What the block does at its ports is specified in the interface guide.
 
-The figures here are those of release 1.5 (commit d347633), the layout that sign-off passed in one unbroken
-``make signoff`` from an empty build folder. They come from that run's sign-off, its own checks and its views'
-read-back (run release-1.5), unless a table or figure names another run. Take the views from that build, because
-another build of the same flow gives a different layout from the clock tree on (see the project's release list).
+The figures here are those of release 1.6 (commit f4dd65a), the layout that sign-off passed in one unbroken
+``make signoff`` from an empty build folder. They come from that run's sign-off, its own checks, its views and
+their read-back (run release-1.6), unless a table or figure names another run. The release build's layout equals
+that of two earlier builds of the flow byte for byte, so another clean build of the same commit gives the same
+layout (see the project's release list). A later commit's RTL differs from release 1.6's and has no signed-off
+layout yet.
 
-=============================  =================================================  =======================
-Figure                         Value                                              Run
-=============================  =================================================  =======================
-Setup, func, SS                +15.6 ps                                           release-1.5, sign-off
-Setup, shift, SS               +485 ps                                            release-1.5, sign-off
-Hold, SS                       +19.0 ps                                           release-1.5, sign-off
-Hold, FF                       +9.7 ps (``scan_in[14]`` to a flop's SI pin)       release-1.5, sign-off
-Clock-pin slew, TT             53.7 ps, 0 of 9,361 pins over 60 ps                release-1.5, sign-off
-Data slew, SS                  308.0 ps, 0 pins over 320 ps                       release-1.5, sign-off
-Power at TT                    58.0 mW                                            release-1.5, sign-off
-Skew, skew script              55.1 ps at SS, 37.2 ps at FF (limit 80 ps)         release-1.5, own check
-Skew, sign-off                 51.9 ps                                            release-1.3, sign-off
-Reserved M7 tracks open        791 of 791, no block shape on them                 release-1.5, read-back
-                                                                                  and rule check
-=============================  =================================================  =======================
+=============================  =====================================================  =======================
+Figure                         Value                                                  Run
+=============================  =====================================================  =======================
+Setup, func, SS                +11.9 ps                                               release-1.6, sign-off
+Setup, shift, SS               +489 ps                                                release-1.6, sign-off
+Hold, SS                       +11.1 ps                                               release-1.6, sign-off
+Hold, FF                       +8.7 ps (``u_intake.skid_data[59]`` to the SI pin of   release-1.6, sign-off
+                               ``u_intake.in_data[63]``)
+Clock-pin slew, TT             49.1 ps, 0 of 9,361 pins over 60 ps                    release-1.6, sign-off
+Data slew, SS                  303.8 ps, 0 pins over 320 ps                           release-1.6, sign-off
+Power at TT                    58.0 mW                                                release-1.6, sign-off
+Skew, skew script              54.2 ps at SS, 39.5 ps at FF (limit 80 ps)             release-1.6, own check
+Skew, sign-off                 53.1 ps                                                release-1.6, sign-off
+Reserved M7 tracks open        791 of 791, no block shape on them                     release-1.6, read-back
+                                                                                      and rule check
+=============================  =====================================================  =======================
 
 Hand-off views
 --------------
@@ -32,21 +35,21 @@ Hand-off views
 ``make views`` builds the final database and then writes every view into ``views/`` under the build folder.
 ``make views-only BUILD=<folder>`` writes them from the final database that the folder already holds, without
 running the stages before it, and ``make views-readback BUILD=<folder>`` reads each view back in the tool that will
-use it (see `What the views were checked for`_). Release 1.5's views were written by ``make views-only``, and
-their sizes were not recorded, so the sizes below are those of release 1.3's views.
+use it (see `What the views were checked for`_). Release 1.6's views were written by ``make views`` in the
+release build after its sign-off, and the sizes below are theirs.
 
 =========================  ==========================================================  ====================
-File                       Content                                                     Size (release-1.3)
+File                       Content                                                     Size (release-1.6)
 =========================  ==========================================================  ====================
-``fcs.gds``                routed layout, top cell ``fcs``                             131.0 MB
+``fcs.gds``                routed layout, top cell ``fcs``                             131.1 MB
 ``fcs.lef``                abstract: pins, supply pins and obstructions                120.9 kB
 ``fcs_SS.lib``             late timing view, functional mode, SS (0.63 V, 100 C)       342 kB
 ``fcs_TT.lib``             timing view at TT                                           342 kB
-``fcs_FF.lib``             timing view at FF                                           341 kB
-``fcs_SS_early.lib`` etc.  early timing views, earliest clock-to-output (views5)       not recorded
-``fcs_resets.sdc``         the raw resets' bound, for the chip (views5)                not recorded
+``fcs_FF.lib``             timing view at FF                                           342 kB
+``fcs_SS_early.lib`` etc.  early timing views, earliest clock-to-output                342 kB each
+``fcs_resets.sdc``         the raw resets' bound, for the chip                         0.9 kB
 ``fcs.v``                  routed netlist, without fill cells                          9.9 MB
-``fcs_SS.spef`` and so on  parasitics at SS, TT and FF                                 132.1 MB each
+``fcs_SS.spef`` and so on  parasitics at SS, TT and FF                                 132.3 MB each
 ``fcs_func.sdc``           block constraints in functional mode                        210 kB
 ``fcs_shift.sdc``          block constraints in scan shift mode                        198 kB
 ``fcs.pins``               pin order: edge, name, direction, layer and centre          19.9 kB
@@ -90,7 +93,7 @@ orientation, since a mirrored block would put its pins and its reserved tracks o
 Every signal pin is a rectangle 0.4 um deep from the die edge, as wide as its layer's minimum wire (24 nm on M4
 and M5, 32 nm on M6 and M7), on one of the block's routing tracks. Pins alternate between the two layers of
 their edge. ``fcs.pins`` gives each pin's centre. The pins are placed by the floorplan, which has not changed
-since the views of route4, and release 1.5's abstract holds the 467 signal pins below.
+since the views of route4, and release 1.6's abstract holds the 467 signal pins below.
 
 ======  =====  =========  =====================  =========================  ==============================================
 Edge    Pins   Layers     Span (um)              Mean pin spacing (um)      Order, from the south or west end
@@ -156,12 +159,12 @@ The static drop inside the block was computed for the chip's bump array as the p
 pad by 25 um in x and y. ``scripts/power_sources.py`` finds the feed points of either set on the database, and the
 nominal set is kept in ``signoff/fcs.bumps.toml``.
 
-=================  ==================================  =================================  =================
+=================  ==================================  =================================  ========================
 Bump offset        Drop                                Share of the block's 2% (14 mV)    Run
-=================  ==================================  =================================  =================
-Nominal            1.755%, 12.3 mV on VDD              88%                                release-1.5, sign-off ir
-Shifted by 25 um   1.56%, 10.90 mV on VSS              78%                                release-1.5, IR script
-=================  ==================================  =================================  =================
+=================  ==================================  =================================  ========================
+Nominal            1.755%, 12.3 mV on VDD              88%                                release-1.6, sign-off ir
+Shifted by 25 um   1.56%, 10.90 mV on VSS              78%                                release-1.6, IR script
+=================  ==================================  =================================  ========================
 
 The drop was computed at the workload's power at TT (see the release figures), of which the SRAMs' 30 mW (3.0 mW
 for each 256x64 and 2.0 mW for each 128x64 macro) are estimates. The block's drop adds to the chip's drop ahead of
@@ -180,19 +183,18 @@ Clock          Port           Requirement
 
 The block's own clock tree starts at each clock pin. The clock arrival below is the mean arrival from the ``clk``
 pin at the clock pins of the port registers, those that launch or capture a path through a port (442 in functional
-mode), and the register that lies farthest from the mean. It is sign-off's figure on release 1.3's extracted
-routes. Release 1.5's record does not give it, and release 1.5's layout differs from release 1.3's from the clock
-tree on, so take the table as a guide until a later run replaces it.
+mode), and the register that lies farthest from the mean. It is sign-off's figure on release 1.6's extracted
+routes.
 
 ======  ================================  =============================================
-Corner  Port registers (442), mean        Farthest from the mean (release-1.3)
+Corner  Port registers (442), mean        Farthest from the mean (release-1.6)
 ======  ================================  =============================================
-SS      447.3 ps                          +26.9 ps (``u_intake.in_data[95]``, 474.2 ps)
-TT      330.9 ps                          +22.0 ps (``u_intake.in_data[95]``, 352.9 ps)
-FF      265.0 ps                          +19.4 ps (``u_intake.in_data[9]``, 284.4 ps)
+SS      453.2 ps                          +27.4 ps (``u_intake.in_data[95]``, 480.6 ps)
+TT      335.1 ps                          +22.5 ps (``u_intake.in_data[9]``, 357.6 ps)
+FF      268.5 ps                          +20.1 ps (``u_intake.in_data[9]``, 288.6 ps)
 ======  ================================  =============================================
 
-For ``cfg_clk`` the mean at its 76 port registers was 114.9 ps at SS, 84.7 ps at TT and 67.6 ps at FF on the same
+For ``cfg_clk`` the mean at its 76 port registers was 114.7 ps at SS, 84.5 ps at TT and 67.4 ps at FF on the same
 run.
 
 Balance your tree to the mean arrival at the port registers. The Liberty views also give the tree's delay on the
@@ -267,8 +269,8 @@ Scan
 ----
 
 The block has 16 scan chains of SDFHx1 flops, 9,361 flops in all. Chain ``i`` runs from ``scan_in[i]`` to
-``scan_out[i]``. The chain lengths are from the scan chain report of run release-1.0. The scan stitch has not
-changed since, and release 1.5's scan-shift check shifted all 16 chains correctly.
+``scan_out[i]``. The chain lengths are from release 1.6's scan chain report, and release 1.6's scan-shift check
+shifted all 16 chains correctly.
 
 ========  ===========  ==============  ===================================================
 Chains    Clock        Flops           Polarity at ``scan_out``
@@ -297,21 +299,21 @@ SDC's own reset lines. The figures below are view slack less flat slack, so a po
 ======  ======================================  ======================================  ==============================
 Corner  Most optimistic                         Most pessimistic                        Most pessimistic, no derates
 ======  ======================================  ======================================  ==============================
-SS      +1.4 ps (output setup, cfg_rdata[20])   -1.3 ps (output hold, cfg_rdata[20])    -42.4 ps (ftl_data[127] setup)
-TT      +1.4 ps                                 -1.2 ps                                 -31.0 ps
-FF      +1.3 ps                                 -1.2 ps                                 -24.1 ps
+SS      +1.5 ps (output setup, cfg_rdata[20])   -1.3 ps (output hold, cfg_rdata[20])    -42.3 ps (ftl_data[127] setup)
+TT      +1.4 ps                                 -1.2 ps                                 -31.3 ps
+FF      +1.3 ps                                 -1.2 ps                                 -25.0 ps
 ======  ======================================  ======================================  ==============================
 
-The inputs agree within 0.05 ps with the derates, and the raw resets agree exactly. Without derates the views are
-pessimistic at the inputs by the 5% that they carry. The 1.4 ps of output setup comes from the clock-to-output
-table, which the view takes at the model's load and which reads about 1.4 ps low at the SDC's 5 fF load.
-These figures are from run views5, the views of release 1.5's final database written again with the present view
-generator.
+The inputs agree within 0.003 ps with the derates, and the raw resets within 0.001 ps. Without derates the views
+are pessimistic at the inputs by the 5% that they carry. The optimistic output setup comes from the
+clock-to-output table, which the view takes at the model's load. At the SDC's 5 fF load the table reads low, by
+1.4 ps at ``cfg_rdata[20]`` at SS without derates. These figures are from the read-back of release 1.6's own views
+(run release-1.6).
 
 Known weaknesses
 ----------------
 
-These hold for release 1.5. The flow's own weaknesses are listed in the README.
+These hold for release 1.6. The flow's own weaknesses are listed in the README.
 
 * Hold at FF has the margin given in the release figures, left by the ECO, which repairs hold to 8 ps in its own
   timing. Inside your chip the block's hold can read a few ps worse than alone, so time hold flat with the block's
@@ -319,13 +321,13 @@ These hold for release 1.5. The flow's own weaknesses are listed in the README.
 * In scan shift mode the raw resets are timed as tester inputs at 5,000 ps. Hold from them into the two reset
   synchronisers' first stages is not checked, since those scan flops capture their scan input while ``scan_en``
   is high. Every other hold path from them is checked.
-* The clock trunk of release 1.5 stays on M6 and M7 only because a repair stage after the detailed route routes
-  again the trunk nets that the router took off those layers (7 trunk nets on release 1.5). A later clean build of
-  the same flow failed the rule check, so every new layout of the block must pass the rule check again before you
-  take its views.
-* Release 1.5's own Liberty views fail their read-back as listed in its record. Views written by the present
-  generator from release 1.5's database read back within 5 ps at every corner (`What the views were checked
-  for`_); take those, with ``fcs_resets.sdc``.
+* The clock trunk of release 1.6 routes alone on M6 and M7 before any other net and is held through every later
+  route, and the rule check passes on the detailed route's own output and on the final database. The held trunk
+  hides corner and end-of-line breaks at its via stacks from the router, so two last route passes mend them:
+  ``route_clean`` with the trunk's wires FIXED, then ``route_patch`` with the trunk as ordinary nets. Every new
+  layout of the block must pass sign-off and the rule check again before you take its views.
+* The Liberty views read back within 5 ps at every corner, but output setup reads slightly optimistic (`What the
+  views were checked for`_). Take the views with ``fcs_resets.sdc``.
 * The SRAM timing and power are estimates (typical-only views, 10% derate, assumed power).
 * A channel can pick a program while the pointer stream's queue is full, and then holds back its other commands
   until the queue has room. The interface guide states how long a read can wait behind it.
