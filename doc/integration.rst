@@ -9,8 +9,8 @@ The figures here are those of release 1.6 (commit f4dd65a), the layout that sign
 ``make signoff`` from an empty build folder. They come from that run's sign-off, its own checks, its views and
 their read-back (run release-1.6), unless a table or figure names another run. The release build's layout equals
 that of two earlier builds of the flow byte for byte, so another clean build of the same commit gives the same
-layout (see the project's release list). A later commit's RTL differs from release 1.6's and has no signed-off
-layout yet.
+layout (see the project's release list). The interface guide describes the RTL after two later fixes, which
+release 1.6 does not carry (see the weaknesses below). That RTL has no signed-off layout yet.
 
 =============================  =====================================================  =======================
 Figure                         Value                                                  Run
@@ -315,6 +315,12 @@ Known weaknesses
 
 These hold for release 1.6. The flow's own weaknesses are listed in the README.
 
+* Release 1.6's sweep keeps one deadline force and one aged mark at a time. When many units expire at one tick, or
+  a write to the die is applied in the cycle in which its force takes effect, a unit can stay open for up to one
+  more microsecond, and an aged program can let one plain read of its die go first. No write is lost or doubled.
+* In release 1.6 a core reset clears the register block's acknowledge and read data, so a read that a core reset
+  cuts can be acknowledged with 0 or with a mix of old bits and zeros. Do not assert ``rst_n`` while a register
+  access is in progress, or discard the data of such a read.
 * Hold at FF has the margin given in the release figures, left by the ECO, which repairs hold to 8 ps in its own
   timing. Inside your chip the block's hold can read a few ps worse than alone, so time hold flat with the block's
   netlist and SPEF.
