@@ -93,3 +93,41 @@ survivor is mutant 24, ``|force_pending`` stuck at 1 in ``u_sweep.busy``,
 which keeps the table's clock gate open. ``busy`` drives only that gate's
 request; no test catches the mutant and no proof of its equivalence was run.
 The reset X check passed.
+
+Layout of the mended RTL (stopped at the trunk route)
+-----------------------------------------------------
+
+``make signoff`` of 33b13bf in a fresh clone with an empty build folder,
+started at 17:08:10 beside release 1.6's release build, stopped with status
+2 in the trunk route:
+
+==============  =========  ==================================================
+Stage           Time       Result
+==============  =========  ==================================================
+synth           235 s      69,962 cells
+global_place    747 s
+place           94 s       setup +1.1 ps after repair (-70.4 ps before)
+cts             3,058 s    setup -0.1 ps at SS, hold +20.1 ps SS, +13.1 ps FF
+skew            2,515 s    setup +0.9 ps, hold +26.5 ps SS, +14.6 ps FF;
+                           8,888 sinks, late arrival spread 58.7 ps
+global_route    1,863 s    kept round 2: setup -3.1 ps, hold +22.4 ps SS,
+                           +14.4 ps FF
+trunk_route     225 s      37 nets, 0 violations, 1,296 shapes, 36 shapes
+                           off M6/M7 outside the pins' via stacks: FAIL
+==============  =========  ==================================================
+
+The stage's report names two nets. On ``clknet_1_0_0_clk`` the router joined
+the inputs of ``delaybuf_293_clk`` and ``clkbuf_leaf_1_clk``, 1.35 um apart
+in one column, with an M3 wire, and on ``clknet_leaf_2_clk`` it joined the
+driver ``clkbuf_leaf_2_clk`` and ``clkload2``, about 0.6 um apart, on M2 to
+M5. Each pin has its own M1 to M5 guide stack one gcell wide; the M3 wire of
+the first net crosses a gcell with no M3 guide, so the router left its guides
+there rather than climb to M6. Release 1.6's tree placed no two trunk pins of
+one net that close, and its trunk route had no such shape.
+
+One trial on this build's global routes restricted the trunk route's layers
+to M6/M7 (``set_routing_layers -signal M6-M7 -clock M6-M7``, vias in pins
+from M1 to M6): the router stopped on DRT-0255, unable to reach the pins of
+``delaynet_108_clk`` and others. The trunk route needs a way to keep such
+pin-to-pin hops on M6/M7, or the tree must keep a trunk net's pins apart;
+neither was built, so no layout of the mended RTL reached sign-off.
