@@ -122,8 +122,8 @@ in one column, with an M3 wire, and on ``clknet_leaf_2_clk`` it joined the
 driver ``clkbuf_leaf_2_clk`` and ``clkload2``, about 0.6 um apart, on M2 to
 M5. Each pin has its own M1 to M5 guide stack one gcell wide; the M3 wire of
 the first net crosses a gcell with no M3 guide, so the router left its guides
-there rather than climb to M6. Release 1.6's tree placed no two trunk pins of
-one net that close, and its trunk route had no such shape.
+there rather than climb to M6. Release 1.6's trunk route had no such shape;
+how close its trunk pins lie was not measured.
 
 One trial on this build's global routes restricted the trunk route's layers
 to M6/M7 (``set_routing_layers -signal M6-M7 -clock M6-M7``, vias in pins

@@ -58,3 +58,4 @@ release-1.6 patch trial,"build 2's folder copied; make gds -o route-clean with t
 release-1.6 release build,"one unbroken make signoff from an empty build folder on f4dd65a (flow of 7347f63, with route_clean and route_patch); beside the rtl2 build",signoff,+11.9,0.0,+8.7 (FF),0,0,,79251,"GDS 3 h 25 min after the start on a shared machine; cts 2,312, global route 1,868, detailed route 1,948, clock_route 1,163, eco 1,366, route_clean 853, route_patch 468 s; every output equal to builds 1 and 2 and the patch trial byte for byte; SIGNOFF PASS (28 passed), every own check PASS; verdict in runs/release-1.6.rst"
 rtl2 first pick,"make signoff of 17718f8 (sweep pending vectors with a 128-bit priority chain), stopped in the tree stage",place,-325.5,,,,,,,"placement repair from -623.7 ps to -325.5 ps, 756 violating endpoints; worst u_sweep.force_stale through 50 NAND3/NOR3 gates; verdict in runs/rtl2.rst"
 rtl2 scan pointer,"make signoff of 4dfbcbf (pending forces drained by a scan pointer), stopped in the tree stage",place,+0.6,,,,,,,"placement repair from -279.5 ps to +0.6 ps; dropped because a lone force waited up to 127 cycles; verdict in runs/rtl2.rst"
+rtl2 pick tree,"make signoff of 33b13bf (mended RTL, pending forces picked by a two-level tree) from an empty build folder; beside release 1.6's release build",trunk_route (FAIL),-3.1,-7.6,+14.4 (FF),,,,,"global route kept round 2; trunk route 0 violations but 36 shapes off M6/M7 on clknet_1_0_0_clk and clknet_leaf_2_clk (pin-to-pin hops below M6); a trial with the trunk's layers restricted to M6/M7 stopped on DRT-0255; verdict in runs/rtl2.rst"
