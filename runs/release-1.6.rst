@@ -452,3 +452,32 @@ M6/M7, 0 unpadded pin-dense instances, 0 shapes on reserved tracks), clock
 skew 54.2 ps (SS) and 39.5 ps (FF), SLVT 0.97% (766 of 79,251), idle power
 10.41%, shifted-offset IR 1.56% (10.90 mV on VSS), scan shift 16 of 16
 chains (9,361 flops), reset X check.
+
+``make views`` (status 0, 19:28 to 19:42) and ``make views-readback``
+(status 0, 19:44) ran in the same clone on this build, at nice 10. The
+views' rule check passed (0 trunk segments off M6/M7, 0 unpadded pin-dense
+instances, 0 shapes on reserved tracks), and::
+
+  [fcs] readback lef PASS: 0 problems
+  [fcs] readback gds PASS: 0 problems
+  [fcs] readback timing SS PASS: 0 problems
+  [fcs] readback timing TT PASS: 0 problems
+  [fcs] readback timing FF PASS: 0 problems
+
+======  ===========================  ===========================  ==============================
+Corner  Most optimistic, derates     Most pessimistic, derates    Most pessimistic, no derates
+======  ===========================  ===========================  ==============================
+SS      +1.5 ps, ``cfg_rdata[20]``   -1.3 ps, ``cfg_rdata[20]``   -42.3 ps, ``ftl_data[127]``
+TT      +1.4 ps, ``cfg_rdata[20]``   -1.2 ps, ``cfg_rdata[20]``   -31.3 ps, ``ftl_data[127]``
+FF      +1.3 ps, ``cfg_rdata[20]``   -1.2 ps, ``cfg_rdata[20]``   -25.0 ps, ``ftl_data[127]``
+======  ===========================  ===========================  ==============================
+
+The release bars, ``signoff run signoff/fcs.toml --release --out
+build/signoff/fcs-release -j 8``, then ran on the same build (19:45 to
+20:09, status 0)::
+
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS fcs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.6 is this build of f4dd65a. Its RTL is the one frozen at 55b1483,
+before the sweep and register-reset fixes of run rtl2.

@@ -23,7 +23,7 @@ Release 1.6
 
 Commit f4dd65a, one unbroken ``make signoff`` from an empty build folder, 3 hours 25 minutes to the GDS on a shared
 machine, gave ``SIGNOFF PASS fcs: 28 passed`` with every own check passing: setup +11.9 ps at SS, hold +8.7 ps at
-FF, skew 54.2 ps. The clock trunk routes alone on M6/M7 before any other net and is held through every later route,
+FF, skew 54.2 ps. Its views read back within 5 ps at every corner, and the release bars passed (29 passed). The clock trunk routes alone on M6/M7 before any other net and is held through every later route,
 and two last route passes, with the trunk's wires FIXED and then as ordinary nets, mend the corner and end-of-line
 breaks that the held trunk hides from the router. The tree and skew stages no longer mirror cells, and every stage
 repeats: the release build wrote the same bytes, the GDS included, as builds 1 (ac192c3) and 2 (ac6296d) up to the

@@ -12,10 +12,12 @@ read, program, suspend and resume commands to 16 channel sequencers of 8 dies ea
 The RTL was frozen at 55b1483 for releases 1.0 to 1.6. Commits 17718f8, 4dfbcbf and 33b13bf changed it after
 sign-off to mend two faults: the deadline sweep could drop a due force or aged mark, and a register read cut by a
 core reset could return cleared data. The testbench checks both, and the function groups of sign-off pass on the
-mended RTL (record `runs/rtl2.rst`). No layout of the mended RTL has been signed off yet.
+mended RTL. No layout of the mended RTL has been signed off: its build stopped at the trunk route, where the
+router joined two close pins of a trunk net below M6 (record `runs/rtl2.rst`).
 
 Release 1.6, commit f4dd65a, is the last release that is signed off. It carries the RTL before the mend. One
-unbroken `make signoff` from an empty build folder gave `SIGNOFF PASS fcs: 28 passed` with every own check passing,
+unbroken `make signoff` from an empty build folder gave `SIGNOFF PASS fcs: 28 passed` with every own check passing, its
+views read back within 5 ps at every corner, the release bars passed (`29 passed`),
 and every stage's output, the GDS included, has the same bytes as two earlier builds of the flow (record
 `runs/release-1.6.rst`). The figures below are those of run release-1.6 unless a row names another run.
 
@@ -44,12 +46,11 @@ and every stage's output, the GDS included, has the same bytes as two earlier bu
 
 Closed: the specification, models, RTL, bench, constraints, the flow to GDS, sign-off with every own check on
 releases 1.4, 1.5 and 1.6, a build that repeats byte for byte from synthesis to the GDS (release 1.6), the views'
-read-back within 5 ps at every corner with early and late views (run views5, on release 1.5's database), the trunk
+read-back within 5 ps at every corner with early and late views (release 1.6's own views), the trunk
 on M6/M7 at the detailed route's own output, and the sweep and register-reset faults in the RTL and the bench (run
 rtl2). What the chip team must allow for is listed in the integration guide. Open in the flow and the bench:
 
-* No layout of the mended RTL (33b13bf) has been signed off.
-* Release 1.6's views and release bars were not run on its own build; run views5's read-back is of release 1.5.
+* The mended RTL (33b13bf) has no layout: the trunk route left 36 shapes below M6 on two short pin-to-pin hops.
 * The held trunk hides corner and end-of-line breaks from the router; two last route passes mend them afterwards.
 * A flow session picks one reference register for SS and FF, sign-off one per corner (design review C13).
 * The top-level clock gates share the `clk` port net, so paths between branches get no reconvergence credit.
