@@ -389,7 +389,8 @@ the run that judged it.
      - views5, on release 1.5's final database: ``make views-readback`` PASS at SS, TT and FF (788, 788 and 715
        problems before); largest optimism +1.4 ps (output setup, ``cfg_rdata[20]``), within the 5 ps tolerance.
        The old view read as both late and early fails (788 problems). Release-1.6 build 1: read-back PASS at
-       every corner, largest optimism +1.5 ps at SS (``cfg_rdata[20]`` output setup).
+       every corner, largest optimism +1.5 ps at SS (``cfg_rdata[20]`` output setup). Release 1.6's release
+       build: ``make views`` and ``make views-readback`` PASS at SS, TT and FF with the same extremes. Closed.
    * - H2
      - Two builds of one commit give two layouts from the tree stage on: ``optimize_mirroring`` mirrored 31,237,
        31,238 or 31,240 cells from one legalised placement, so a rebuild gives a layout that was never signed off.
@@ -407,7 +408,8 @@ the run that judged it.
      - The integration guide carried release 1.3's figures.
      - moderate
      - Every figure comes from the release run and names it.
-     - Release 1.6's figures in the guide (record release-1.6).
+     - Every figure in the guide is release 1.6's (run release-1.6), the views' sizes and read-back included, and
+       the guide lists the two RTL faults that release 1.6 still carries. Closed.
    * - H4
      - The README was 18.7 KB with six release sections and relied on tags that do not travel with the branch.
      - moderate

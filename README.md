@@ -16,10 +16,9 @@ mended RTL. No layout of the mended RTL has been signed off: its build stopped a
 router joined two close pins of a trunk net below M6 (record `runs/rtl2.rst`).
 
 Release 1.6, commit f4dd65a, is the last release that is signed off. It carries the RTL before the mend. One
-unbroken `make signoff` from an empty build folder gave `SIGNOFF PASS fcs: 28 passed` with every own check passing, its
-views read back within 5 ps at every corner, the release bars passed (`29 passed`),
-and every stage's output, the GDS included, has the same bytes as two earlier builds of the flow (record
-`runs/release-1.6.rst`). The figures below are those of run release-1.6 unless a row names another run.
+unbroken `make signoff` from an empty build folder gave `SIGNOFF PASS fcs: 28 passed` with every own check passing,
+its views read back within 5 ps at every corner, and the release bars passed (`29 passed`). Every stage's output,
+the GDS included, has the same bytes as two earlier builds of the flow (record `runs/release-1.6.rst`). The figures below are those of run release-1.6 unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
