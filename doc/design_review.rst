@@ -422,6 +422,8 @@ the run that judged it.
        check-mutant32``).
      - ``make check-mutant32``: PASS in 179 s (induction); the same term held at 0 fails, outputs apart in cycle
        9. The mutants group still counts mutant 32 as surviving (29 of 30), since its own proof did not decide it.
+       On the RTL after the sweep and register-reset fixes (33b13bf) the draw moved: that channel term is no
+       longer drawn, and the survivor is mutant 24, a gate request of the sweep held at 1 (run rtl2), unproved.
    * - H6
      - A clean build of 9b05f86 failed the rule check with 3 trunk segments off M6/M7: the trunk's layers were
        mended after the router by a bounded number of retries.
