@@ -78,8 +78,9 @@ sweep reads one die-state row a cycle whenever the table's port is free, so it v
 microsecond (128 of about 850 cycles). It forces a padded program once the deadline has passed, and marks a
 waiting program aged once the unit's age reaches ``PROGRAM_AGE``. The walk never waits for a unit. Each hit sets
 its die's bit in a pending vector: forces go to the coalescing unit one a cycle, lowest die first, and a force that
-meets a write to its die is offered again in the next cycle; aged marks go to each channel as an 8-bit mask. When the program issues, the pointer stream reads
-the die's 16 rows, one 64-bit beat a cycle, and the die's slots are free once the last beat has left.
+meets a write to its die is offered again in the next cycle; aged marks go to each channel as an 8-bit mask.
+When the program issues, the pointer stream reads the die's 16 rows, one 64-bit beat a cycle, and the die's slots
+are free once the last beat has left.
 
 Die-state row
 ~~~~~~~~~~~~~
