@@ -4,7 +4,13 @@
 The clock trunk is routed on its own before any other net (stage
 trunk_route), on its M6/M7 guides with each guide given a twin on the other
 trunk layer, so that a track change can stay on M6/M7. Nothing else is
-routed yet, so the router has no reason to leave the trunk layers. The
+routed yet. Even so, where two pins of one trunk net stand a micron or so
+apart, the router joined them on M2 to M5 outside its guides (the fixed
+sweep's build: a delay buffer and a leaf buffer 1.35 um apart in one column,
+and a leaf buffer and a load cell 0.6 um apart). So for the trunk's route M2
+to M5 are closed by temporary obstructions over the whole die, except a
+window around each trunk pin for its via stack; the obstructions are removed
+before the database is written, and the stage fails if any is left. The
 trunk's shapes off M6/M7 outside the pins' via stacks, by the rule check's
 own reading, must then be zero, or the stage fails.
 
@@ -52,6 +58,20 @@ import rule_check  # noqa: E402
 from session import ROOT, Session, fail, log  # noqa: E402
 
 TRUNK_LAYERS = ("M6", "M7")
+# Layers closed to the trunk's route outside its pins' windows, the window's
+# margin around each pin (um), and the width of the wall (um) that splits the
+# windows of two pins of one net where they overlap. At a margin of 0.25 um a
+# window could lie under an M6 strap pair (0.672 um) and the route kept 12
+# spacing and short violations on M5/M6 through 21 iterations; 0.9 um leaves
+# room beside any strap pair and stays inside the rule check's stack reach.
+CLOSED_LAYERS = ("M2", "M3", "M4", "M5")
+PIN_WINDOW_UM = 0.9
+WALL_UM = 0.1
+# A wall keeps this far (um) from every trunk pin: in the fixed sweep's build a
+# leaf buffer's input pin, of another trunk net, lay in the gap between its own
+# output and a load cell, and a wall over it left an M2 short.
+WALL_KEEP_UM = 0.06
+assert PIN_WINDOW_UM < rule_check.STACK_REACH_UM
 
 
 def twin_guides(net, layers):
@@ -76,6 +96,119 @@ def twin_guides(net, layers):
         odb.dbGuide.create(net, layers[other], layers[other], odb.Rect(*key[1:]), False)
         added += 1
     return added
+
+
+def open_areas(area, windows):
+    """Rectangles that cover area except the windows, in bands of y."""
+    x_low, y_low, x_high, y_high = area
+    edges = sorted({y_low, y_high} | {y for window in windows for y in (window[1], window[3])
+                                      if y_low < y < y_high})
+    rects = []
+    for bottom, top in zip(edges, edges[1:]):
+        spans = sorted((max(window[0], x_low), min(window[2], x_high)) for window in windows
+                       if window[1] <= bottom and top <= window[3] and window[0] < x_high and window[2] > x_low)
+        x = x_low
+        for left, right in spans:
+            if left > x:
+                rects.append((x, bottom, left, top))
+            x = max(x, right)
+        if x < x_high:
+            rects.append((x, bottom, x_high, top))
+    return rects
+
+
+def split_windows(boxes, margin, wall, keep, pins, name):
+    """A window for each pin box, split by a wall wherever two of them overlap.
+
+    The walls are obstructions of their own, so that no other net's window
+    opens a path round them. A wall stands in the largest stretch of the gap
+    between the two pins that stays keep (dbu) clear of every trunk pin (pins),
+    since a wall over a third pin would cut that pin's via stack."""
+    walls = []
+    windows = [[box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin] for box in boxes]
+    for first in range(len(boxes)):
+        for second in range(first + 1, len(boxes)):
+            if not rule_check.overlaps(windows[first], windows[second]):
+                continue
+            low, high = boxes[first], boxes[second]
+            gap_x = max(high[0] - low[2], low[0] - high[2])
+            gap_y = max(high[1] - low[3], low[1] - high[3])
+            axis = 0 if gap_x >= gap_y else 1
+            across = 1 - axis
+            if low[axis] > high[axis]:
+                low, high = high, low
+                lower, upper = windows[second], windows[first]
+            else:
+                lower, upper = windows[first], windows[second]
+            span = (min(lower[across], upper[across]), max(lower[across + 2], upper[across + 2]))
+
+            # Find the widest stretch of the gap clear of every other trunk pin
+            stretches = [(low[axis + 2] + keep, high[axis] - keep)]
+            for pin in pins:
+                if pin in (low, high) or pin[across + 2] < span[0] or pin[across] > span[1]:
+                    continue
+                cut = (pin[axis] - keep, pin[axis + 2] + keep)
+                stretches = [piece for begin, end in stretches
+                             for piece in ((begin, min(end, cut[0])), (max(begin, cut[1]), end)) if piece[1] > piece[0]]
+            if not stretches:
+                log(f"trunk: net {name} has two pins with no room for a wall between them")
+                continue
+            begin, end = max(stretches, key=lambda piece: piece[1] - piece[0])
+            thickness = min(wall, end - begin)
+            if thickness < wall // 2:
+                log(f"trunk: net {name} has two pins with only {end - begin} dbu for a wall between them")
+                continue
+            wall_low = (begin + end - thickness) // 2
+            wall_high = wall_low + thickness
+            lower[axis + 2] = min(lower[axis + 2], wall_low)
+            upper[axis] = max(upper[axis], wall_high)
+            if axis == 0:
+                walls.append((wall_low, span[0], wall_high, span[1]))
+            else:
+                walls.append((span[0], wall_low, span[1], wall_high))
+    return [tuple(window) for window in windows], walls
+
+
+def close_lower_layers(block, nets):
+    """Obstruct M2 to M5 over the die except a window around each trunk pin.
+
+    Where the windows of two pins of one net overlap, a wall between the
+    pins splits them, so that no path joins the two pins below M6."""
+    tech = block.getDataBase().getTech()
+    margin = int(PIN_WINDOW_UM * block.getDbUnitsPerMicron())
+    wall = int(WALL_UM * block.getDbUnitsPerMicron())
+    keep = int(WALL_KEEP_UM * block.getDbUnitsPerMicron())
+    pins = [box for net in nets for box in rule_check.pin_boxes(net)]
+    windows = []
+    walls = []
+    for net in nets:
+        own, split = split_windows(rule_check.pin_boxes(net), margin, wall, keep, pins, net.getName())
+        windows.extend(own)
+        walls.extend(split)
+    die = block.getDieArea()
+    rects = open_areas((die.xMin(), die.yMin(), die.xMax(), die.yMax()), windows) + walls
+    made = []
+    for name in CLOSED_LAYERS:
+        layer = tech.findLayer(name)
+        for rect in rects:
+            obstruction = odb.dbObstruction.create(block, layer, *rect)
+            obstruction.setEffectiveWidth(layer.getWidth())
+            made.append(obstruction)
+    log(f"trunk: {len(windows)} pin windows, {len(walls)} walls, {len(made)} obstructions on {'/'.join(CLOSED_LAYERS)}")
+    return made
+
+
+def obstruction_count(block):
+    return sum(1 for _ in block.getObstructions())
+
+
+def open_lower_layers(block, made, before):
+    """Remove the trunk route's obstructions; fail unless the count is back to before."""
+    for obstruction in made:
+        odb.dbObstruction.destroy(obstruction)
+    if obstruction_count(block) != before:
+        fail(f"the trunk route's obstructions were not all removed: {obstruction_count(block)} "
+             f"obstructions, {before} before the route")
 
 
 def trunk_strays(block, nets):
@@ -125,6 +258,10 @@ def route_trunk(build, reports, threads, iterations):
     added = sum(twin_guides(net, layers) for net in trunk)
     log(f"trunk: {len(trunk)} nets, {added} twin guides added on M6/M7")
 
+    # Close M2 to M5 outside the trunk pins' windows
+    before = obstruction_count(block)
+    closed = close_lower_layers(block, trunk)
+
     # Route the trunk alone
     session.tcl("set keep [dict create]; foreach name $trunk { dict set keep $name 1 }")
     session.run(f"set_thread_count {threads}")
@@ -133,6 +270,7 @@ def route_trunk(build, reports, threads, iterations):
     drc = f"{reports}/route_trunk_drc.rpt"
     session.run(f"detailed_route -output_drc {drc} -droute_end_iter {iterations} -verbose 1")
     session.run("show_signal_nets $hidden")
+    open_lower_layers(block, closed, before)
 
     # Judge the trunk by the rule check's reading
     trunk_violations = violations(drc)
