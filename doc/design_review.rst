@@ -423,7 +423,10 @@ the run that judged it.
      - ``make check-mutant32``: PASS in 179 s (induction); the same term held at 0 fails, outputs apart in cycle
        9. The mutants group still counts mutant 32 as surviving (29 of 30), since its own proof did not decide it.
        On the RTL after the sweep and register-reset fixes (33b13bf) the draw moved: that channel term is no
-       longer drawn, and the survivor is mutant 24, a gate request of the sweep held at 1 (run rtl2), unproved.
+       longer drawn, and the survivor is mutant 24, a gate request of the sweep held at 1 (run rtl2). Read from
+       the RTL, not simulated: it holds the die-state table's gate open, so the sweep takes a tick that comes while
+       the block is idle at once, which moves its pass within the microsecond. No test catches it and no proof
+       was run. Open.
    * - H6
      - A clean build of 9b05f86 failed the rule check with 3 trunk segments off M6/M7: the trunk's layers were
        mended after the router by a bounded number of retries.
@@ -444,4 +447,7 @@ the run that judged it.
        nets, and that layout gave SIGNOFF PASS (29 passed) with every own check that ran passing (all but the
        floorplan check), as a trial. Release 1.6's release build (f4dd65a), one unbroken ``make signoff``: rule
        check PASS on ``5_2_route.odb`` and on the final database, SIGNOFF PASS (28 passed) with every own check
-       passing. Closed.
+       passing. The mended RTL's first build (33b13bf) failed the trunk route: the router joined trunk pins 0.6
+       to 1.35 um apart on M2 to M5 (36 shapes). Since e459ecd the trunk route closes M2 to M5 outside a 0.9 um
+       window round each trunk pin, with walls between close pins of one net; run rtl2: trunk route 0
+       violations and 0 shapes off M6/M7, rule check PASS, SIGNOFF PASS (28 passed). Closed.

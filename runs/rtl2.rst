@@ -94,8 +94,8 @@ which keeps the table's clock gate open. ``busy`` drives only that gate's
 request; no test catches the mutant and no proof of its equivalence was run.
 The reset X check passed.
 
-Layout of the mended RTL (stopped at the trunk route)
------------------------------------------------------
+Layout of the mended RTL: first build, stopped at the trunk route
+-----------------------------------------------------------------
 
 ``make signoff`` of 33b13bf in a fresh clone with an empty build folder,
 started at 17:08:10 beside release 1.6's release build, stopped with status
@@ -116,18 +116,100 @@ trunk_route     225 s      37 nets, 0 violations, 1,296 shapes, 36 shapes
                            off M6/M7 outside the pins' via stacks: FAIL
 ==============  =========  ==================================================
 
-The stage's report names two nets. On ``clknet_1_0_0_clk`` the router joined
-the inputs of ``delaybuf_293_clk`` and ``clkbuf_leaf_1_clk``, 1.35 um apart
-in one column, with an M3 wire, and on ``clknet_leaf_2_clk`` it joined the
-driver ``clkbuf_leaf_2_clk`` and ``clkload2``, about 0.6 um apart, on M2 to
-M5. Each pin has its own M1 to M5 guide stack one gcell wide; the M3 wire of
-the first net crosses a gcell with no M3 guide, so the router left its guides
-there rather than climb to M6. Release 1.6's trunk route had no such shape;
-how close its trunk pins lie was not measured.
+The stage's report (``runs/rtl2_route_trunk.txt``) names two nets. On
+``clknet_1_0_0_clk`` the router joined the inputs of ``delaybuf_293_clk``
+and ``clkbuf_leaf_1_clk``, 1.35 um apart in one column, with an M3 wire, and
+on ``clknet_leaf_2_clk`` it joined the driver ``clkbuf_leaf_2_clk`` and
+``clkload2``, about 0.6 um apart, on M2 to M5. Each pin has its own M1 to M5
+guide stack one gcell wide; the M3 wire of the first net crosses a gcell with
+no M3 guide, so the router left its guides there rather than climb to M6.
+Release 1.6's trunk route had no such shape; how close its trunk pins lie was
+not measured.
 
 One trial on this build's global routes restricted the trunk route's layers
 to M6/M7 (``set_routing_layers -signal M6-M7 -clock M6-M7``, vias in pins
 from M1 to M6): the router stopped on DRT-0255, unable to reach the pins of
-``delaynet_108_clk`` and others. The trunk route needs a way to keep such
-pin-to-pin hops on M6/M7, or the tree must keep a trunk net's pins apart;
-neither was built, so no layout of the mended RTL reached sign-off.
+``delaynet_108_clk`` and others.
+
+The trunk route closes M2 to M5 (e459ecd)
+-----------------------------------------
+
+The trunk's own route now runs with temporary obstructions on M2 to M5 over
+the whole die, except a window round each trunk pin for its via stack. Where
+the windows of two pins of one net overlap, a wall (an obstruction 0.1 um
+wide) splits them, placed in the widest stretch of the gap between the two
+pins that keeps 0.06 um clear of every trunk pin. The obstructions are
+removed before the database is written, and the stage fails unless the
+obstruction count is back to where it was; that check was seen to fail with
+one obstruction left in place (792 against 791). Three attempts on the first
+build's ``5_1_grt.odb``, 12 threads:
+
+=================================  ===========================================
+Windows                            Result of the trunk route
+=================================  ===========================================
+0.25 um round each pin, no walls   12 violations (spacing and shorts on M5/M6)
+                                   unchanged from iteration 10 to 21; stopped
+0.9 um, walls at the gap's middle  1 M2 short: the wall between
+                                   ``clkload2`` and ``clkbuf_leaf_2_clk``'s
+                                   output crossed that buffer's own input,
+                                   a pin of ``delaynet_291_clk``
+0.9 um, walls clear of all pins    0 violations, 1,359 shapes, 0 off M6/M7
+                                   (113 windows, 11 walls), 265 s
+=================================  ===========================================
+
+A window of 0.25 um can lie wholly under an M6 strap pair (two 0.288 um
+straps 0.096 um apart), so the via stack had nowhere to land; 0.9 um leaves
+room beside any pair and stays inside the rule check's stack reach of 1 um.
+
+Layout of the mended RTL: signed off
+------------------------------------
+
+``make signoff`` of e459ecd in the same clone and build folder, started at
+21:21:01, ended with status 0 at 23:28:38. The stages up to the global route
+were not run again: their inputs have the same content at 33b13bf and
+e459ecd (the commits between change the bench, documents and the trunk
+route's script only), so they are the first build's. The trunk route ran
+again because its script changed. Flow on 8 threads, detailed routes on 12;
+no other run shared the machine.
+
+==================  =========  ================================================
+Stage               Time       Notes
+==================  =========  ================================================
+trunk_route         260 s      0 violations, 1,359 shapes, 0 off M6/M7
+detail_route        1,545 s    0 violations; trunk 1,359 shapes, 0 off M6/M7
+route_rule_check    86 s       PASS
+clock_slew          49 s       worst TT clock pin 62.9 ps, 2 over 56 ps
+clock_route         985 s
+clock_slew_after    50 s       worst TT clock pin 52.6 ps, 0 over 56 ps
+eco_vt              130 s      5 drivers to SLVT for slew; setup +22.2 ps
+eco                 1,391 s    5 drivers resized for slew, 7 nets routed again
+route_clean         876 s      0 violations, 15 nets changed, trunk unchanged
+route_patch         417 s      0 violations, one patch on each of 2 trunk nets
+finish              164 s      setup +22.3 ps at SS, hold +8.6 ps at FF
+gds                 14 s
+==================  =========  ================================================
+
+Sign-off (``signoff run signoff/fcs.toml --out build/signoff/fcs-full -j 8
+--record``, from ``make signoff``) gave ``SIGNOFF PASS fcs: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record``. Its figures:
+setup +22.3 ps at SS (func) and +512 ps (shift), hold +13.6 ps at SS, +15.8
+ps at TT and +8.6 ps at FF, TT clock-pin slew 52.6 ps, skew 58.7 ps, port
+skew 18.9 ps, static IR drop 1.778% (12.4 mV, VDD), 59.16 mW at TT, 0 of
+84,282 signal nets open, 0 shorts, 0 routing violations, 83,818 placed cells,
+69,951 cells after synthesis, bench 16 of 16, gate-level runs 24 of 24, lines
+100%, branches 99.75%, mutants 29 of 30 and 20 of 20 (survivor 24, as above).
+Every own check passed: floorplan check, rule check (0 trunk segments off
+M6/M7, 0 unpadded pin-dense instances, 0 shapes on reserved tracks), clock
+skew 62.3 ps at SS and 37.0 ps at FF, SLVT share 1.55% (1,301 of 83,818),
+idle power 10.05% of full load, IR drop at the shifted offset 1.54%, scan
+shift 16 of 16 chains, reset X check 0 unknown outputs. ``runs/signoff.csv``
+is this run's ``--record`` output; ``runs/rtl2_routes.txt`` has the route
+reports and the verdict lines; ``runs/rtl2_layout.png`` is the layout.
+
+Against release 1.6 this layout has 1,263 more cells after synthesis, 4,567
+more placed cells (not broken down by cause), 1.1 mW more, and sign-off's
+skew is 58.7 ps against 53.1 ps.
+
+This build is not a release: its stages before the trunk route ran at
+33b13bf, and it did not start from an empty folder at the commit it signs
+off. No second build was run to compare bytes.

@@ -59,3 +59,5 @@ release-1.6 release build,"one unbroken make signoff from an empty build folder 
 rtl2 first pick,"make signoff of 17718f8 (sweep pending vectors with a 128-bit priority chain), stopped in the tree stage",place,-325.5,,,,,,,"placement repair from -623.7 ps to -325.5 ps, 756 violating endpoints; worst u_sweep.force_stale through 50 NAND3/NOR3 gates; verdict in runs/rtl2.rst"
 rtl2 scan pointer,"make signoff of 4dfbcbf (pending forces drained by a scan pointer), stopped in the tree stage",place,+0.6,,,,,,,"placement repair from -279.5 ps to +0.6 ps; dropped because a lone force waited up to 127 cycles; verdict in runs/rtl2.rst"
 rtl2 pick tree,"make signoff of 33b13bf (mended RTL, pending forces picked by a two-level tree) from an empty build folder; beside release 1.6's release build",trunk_route (FAIL),-3.1,-7.6,+14.4 (FF),,,,,"global route kept round 2; trunk route 0 violations but 36 shapes off M6/M7 on clknet_1_0_0_clk and clknet_leaf_2_clk (pin-to-pin hops below M6); a trial with the trunk's layers restricted to M6/M7 stopped on DRT-0255; verdict in runs/rtl2.rst"
+rtl2 trunk windows,"trunk route alone on the pick-tree build's 5_1_grt.odb with M2 to M5 closed outside windows round the trunk pins (e459ecd), three window settings",trunk_route,,,,,0,,,"0.25 um: 12 violations under M6 strap pairs, stopped; 0.9 um with walls at the gaps' middle: 1 M2 short where a wall crossed a third pin; 0.9 um with walls clear of every trunk pin: 0 violations, 0 shapes off M6/M7, 265 s; verdict in runs/rtl2.rst"
+rtl2 signed off,"make signoff of e459ecd in the pick-tree build's folder (stages to the global route from 33b13bf, same inputs)",signoff,+22.3,0.0,+8.6 (FF),0,0,10908,83818,"trunk_route to gds 6,036 s of stage time (21:21:01 to 23:02); detail route 1,545, clock_route 985, eco 1,391, route_clean 876, route_patch 417 s; SIGNOFF PASS (28 passed), every own check PASS; not a release build; verdict in runs/rtl2.rst"
