@@ -10,7 +10,8 @@ The figures here are those of release 1.6 (commit f4dd65a), the layout that sign
 their read-back (run release-1.6), unless a table or figure names another run. The release build's layout equals
 that of two earlier builds of the flow byte for byte, so another clean build of the same commit gives the same
 layout (see the project's release list). The interface guide describes the RTL after two later fixes, which
-release 1.6 does not carry (see the weaknesses below). That RTL has no signed-off layout yet.
+release 1.6 does not carry (see the weaknesses below). That RTL's layout, commit e459ecd, is signed off (run
+rtl2) and its views read back at every corner, but it is not a release, and no figure here is from it.
 
 =============================  =====================================================  =======================
 Figure                         Value                                                  Run

@@ -157,6 +157,10 @@ Windows                            Result of the trunk route
                                    (113 windows, 11 walls), 265 s
 =================================  ===========================================
 
+The trunk route of e459ecd was run once more by hand on a copy of the build
+folder, 12 threads: its ``5_2_trunk.odb`` has the same SHA-256
+(612318f1359085f7) as the signed-off build's.
+
 A window of 0.25 um can lie wholly under an M6 strap pair (two 0.288 um
 straps 0.096 um apart), so the via stack had nowhere to land; 0.9 um leaves
 room beside any pair and stays inside the rule check's stack reach of 1 um.
@@ -209,6 +213,12 @@ reports and the verdict lines; ``runs/rtl2_layout.png`` is the layout.
 Against release 1.6 this layout has 1,263 more cells after synthesis, 4,567
 more placed cells (not broken down by cause), 1.1 mW more, and sign-off's
 skew is 58.7 ps against 53.1 ps.
+
+``make views`` and ``make views-readback`` then ran on this layout (ended
+23:49:47 and 23:52:26, status 0 each). The read-back passed at SS, TT and FF with 0 problems,
+LEF and GDS included; the views' most optimistic port, with the SDC's
+derates, is ``cfg_rdata[20]`` at +1.4 ps (SS), +1.3 ps (TT) and +1.2 ps
+(FF) against flat timing.
 
 This build is not a release: its stages before the trunk route ran at
 33b13bf, and it did not start from an empty folder at the commit it signs

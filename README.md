@@ -46,7 +46,7 @@ GDS included, has the same bytes as two earlier builds of the flow (record `runs
 
 Closed: the specification, models, RTL, bench, constraints, the flow to GDS, sign-off with every own check on
 releases 1.4, 1.5 and 1.6 and on run rtl2, a build that repeats byte for byte from synthesis to the GDS (release
-1.6), the views' read-back within 5 ps at every corner with early and late views (release 1.6's own views), the
+1.6), the views' read-back within 5 ps at every corner with early and late views (release 1.6's and run rtl2's), the
 trunk on M6/M7 at the detailed route's own output, and the sweep and register-reset faults in the RTL, the bench
 and a signed-off layout (run rtl2). What the chip team must allow for is listed in the integration guide. Open in
 the flow and the bench:
