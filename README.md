@@ -31,7 +31,7 @@ GDS included, has the same bytes as two earlier builds of the flow (record `runs
 | Size | about 50,000 placed cells | 69,951 after synthesis, 83,818 placed | rtl2 |
 | Macro area | at least 6,700 um2 | 6,701.4 um2 | rtl2 |
 | Outline | 1.25:1 | 202.5 x 162.0 um | rtl2 |
-| Utilisation | 52% with padding at the start | 53.0% with padding, by the floorplan check | rtl2 |
+| Utilisation | 52% with padding at the start | 53.0% at placement (floorplan check) | rtl2 |
 | SLVT share | at most 32% | 1.55% | rtl2 |
 | Skew in `clk` | at most 80 ps | 62.3 ps at SS, 37.0 ps at FF | rtl2 |
 | Routing | no overflow, no DRC marker | 0 router violations, drc, opens and shorts | rtl2 |
@@ -46,10 +46,10 @@ GDS included, has the same bytes as two earlier builds of the flow (record `runs
 
 Closed: the specification, models, RTL, bench, constraints, the flow to GDS, sign-off with every own check on
 releases 1.4, 1.5 and 1.6 and on run rtl2, a build that repeats byte for byte from synthesis to the GDS (release
-1.6), the views' read-back within 5 ps at every corner with early and late views (release 1.6's and run rtl2's), the
-trunk on M6/M7 at the detailed route's own output, and the sweep and register-reset faults in the RTL, the bench
-and a signed-off layout (run rtl2). What the chip team must allow for is listed in the integration guide. Open in
-the flow and the bench:
+1.6), the views' read-back within 5 ps at every corner with early and late views (release 1.6's and run rtl2's),
+the trunk on M6/M7 at the detailed route's own output, and the sweep and register-reset faults in the RTL, the
+bench and a signed-off layout (run rtl2). What the chip team must allow for is listed in the integration guide.
+Open in the flow and the bench:
 
 * No release carries the mended RTL: no build of it has run from an empty folder, none has been compared byte for
   byte, and the integration guide's figures are release 1.6's.
@@ -67,9 +67,9 @@ the flow and the bench:
 * The ECO's own repair times estimated wires and missed 8.8 ps of setup that the extraction showed (route7).
 * The bench's stimulus bounds `cycles_per_read`, so 1.25 is not the block's ceiling.
 * On the mended RTL, mutant 24 (`|force_pending` stuck at 1 in the sweep's gate request) survives. It holds the
-  die-state table's gate open; read from the RTL, not simulated, the sweep then takes a tick that comes while the
-  block is idle at once instead of when work next opens the gate, which moves its pass within the microsecond, a timing that
-  the interface guide leaves free. No test catches it and no proof was run.
+  die-state table's gate open. Read from the RTL, not simulated: the sweep then takes a tick that comes while the
+  block is idle at once, not when work next opens the gate, which moves its pass within the microsecond, a timing
+  that the interface guide leaves free. No test catches it and no proof was run.
 * `make check-mutant32` proves the earlier draw's mutant 32, a channel term that the mended RTL's draw no longer holds.
 * A write is held while a sweep force for its die is offered, even one then dropped; the interface guide omits it.
 * The interface guide's table of meeting requests shows each wrapped case cell as a row of its own.
