@@ -56,6 +56,7 @@ Open in the flow and the bench:
 * Where two pins of one trunk net leave no room for a wall between their windows, the trunk route only logs it;
   the stage's count of shapes off M6/M7 then decides (run rtl2 had none).
 * The held trunk hides corner and end-of-line breaks from the router; two last route passes mend them afterwards.
+* A stage's stamp lists its inputs by path, so a build folder copied under another name runs again from synthesis.
 * A flow session picks one reference register for SS and FF, sign-off one per corner (design review C13).
 * The top-level clock gates share the `clk` port net, so paths between branches get no reconvergence credit.
 * The detailed router's first iteration leaves about 18,000 violations, and an ECO re-checks the whole block.
