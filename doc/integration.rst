@@ -244,18 +244,18 @@ Resets
 ------
 
 Both resets are active low and may be asserted asynchronously. Each passes a two-stage synchroniser in its own
-domain. Hold each raw reset low for at least one period of its clock. The block enters reset on the third rising
-edge of that clock after the reset falls. The core's internal reset ends two or three ``clk`` edges after ``rst_n``
-rises, or up to five after a pulse shorter than three cycles.
+domain. Hold each raw reset low for at least three periods of its clock. The block enters reset on the third
+rising edge of that clock after the reset falls. The core's internal reset ends two or three ``clk`` edges after
+``rst_n`` rises.
 
 1. Assert ``rst_n`` together with the channel sequencers' reset, since the block and the sequencers must start
    from an empty command state together.
 2. Release ``rst_n``. ``ftl_ready`` rises within 6 ``clk`` cycles. Status events and credit pulses are ignored
    while ``rst_n`` is low. After ``rst_n`` rises, the sequencers must send none until ``ftl_ready`` is high.
-3. Run ``cfg_clk`` for at least three cycles while ``cfg_rst_n`` is low. After that it may stop while no register
-   access is in progress. ``cfg_rst_n`` may be released before or after ``rst_n``. A register request raised in
-   the first ``cfg_clk`` cycle after the resets end is acknowledged normally. The interface guide, section Resets,
-   states what a core reset does to an access in progress.
+3. Run ``cfg_clk`` for at least three cycles while ``cfg_rst_n`` is low, and at power-up do so before ``rst_n``
+   rises. After that it may stop while no register access is in progress. ``cfg_rst_n`` may be released before or
+   after ``rst_n``. A register request raised in the first ``cfg_clk`` cycle after the resets end is acknowledged
+   normally. The interface guide, section Resets, states what a core reset does to an access in progress.
 
 ``cfg_rst_n`` alone clears only the register port's handshake. Start a new access only after it has risen. In
 scan mode the synchronisers are bypassed, and the raw resets reach the flops directly, so the tester controls

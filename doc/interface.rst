@@ -24,11 +24,10 @@ Signal         Period     Use
 =============  =========  ===========================================================================
 
 Both resets are synchronous inside the block. Each raw reset passes a two-stage synchroniser in its own domain,
-which delays both its assertion and its release. Hold each raw reset low for at least one period of its clock.
+which delays both its assertion and its release. Hold each raw reset low for at least three periods of its clock.
 The block enters reset on the third rising edge of that clock after the reset falls. The internal reset lasts at
-least four cycles and is released two or three clock edges after the raw reset rises, or up to five after a pulse
-shorter than three cycles. Every clock gate of the block is open from the second cycle of the internal core reset,
-so every register sees it.
+least four cycles and is released two or three clock edges after the raw reset rises. Every clock gate of the
+block is open from the second cycle of the internal core reset, so every register sees it.
 
 In scan mode (``scan_mode`` high) the synchronisers are bypassed and the raw resets act directly on the flops
 of their domain, so a tester controls them. In scan mode each raw reset is therefore a test input like
